@@ -1,0 +1,96 @@
+=====================================
+Palermo-ZT design review
+=====================================
+
+1 Scope
+=======
+
+The plan of the slice was reviewed against the requirements before design
+work started. Each finding below is a failing case that was worked through the
+plan as written. The plan was then changed, and the specification carries each
+fix. A second review of the plan added the cases in section 3. The column
+"covered by" names the testbench run (``+test=NAME``), the model or the run
+record that shows the case. A run that is not yet in place or that fails is
+listed as open in the README.
+
+2 First review
+==============
+
+The findings of the first review are listed below.
+
+====  ========  ==========================================  ==========================================  ===================================
+Id    Severity  Failing case                                Fix                                         Covered by
+====  ========  ==========================================  ==========================================  ===================================
+R1    high      Entries allocated as pipes decide while     Route decisions are taken in acceptance     Message model (deadlock);
+                notices leave in acceptance order: an       order from the order FIFO, up to two a      ``test=rob_full``
+                export quad stalled at one pipe's tag       cycle, and an entry is allocated only
+                stage holds back younger notices while      then (specification, section 3.4).
+                other quads fill the ROB, and the older
+                quad then finds it full (deadlock).
+R2    high      A victim is taken while a direct quad or    Busy count per slot from the tag stage to   Pipeline model (ownership);
+                a granted commit to it is between read and  the final write; a victim needs pending     ``test=thrash``
+                write, so the tile is written back without  and busy counts of zero and no fill or
+                that depth, which then lands in the new     write-back in progress (section 5.2).
+                tile's slot.
+R3    high      Bound [0.5, 0.9]; an export quad with       An export quad widens its declared side     ``test=functions``; Python model
+                greater-equal and function less only opens  with its interpolated depths and opens the  self-check
+                the maximum; the shader exports 0.3, which  other side; any opens both (section 4.3).
+                is written; a later greater quad at 0.4 is
+                rejected although 0.4 > 0.3.
+R4    high      A fill replaces the bound collected since   A new slot starts with early reject         ``test=thrash``; pipeline model
+                the miss, so a quad that wrote 0.9 during   disabled; the fill widens the bound
+                the fill is forgotten and a later quad at   collected since the miss (section 4.3).
+                0.5 with less is rejected wrongly.
+R5    high      A NaN written by an always quad leaves the  NaN flag per slot, set by writes that can   ``test=functions``
+                bound at [1.0, 1.0]; a not-equal quad at    carry one and by fills; no not-equal
+                1.0 is rejected although 1.0 != NaN.        reject while it is set (section 4.3, 4.4).
+R6    medium    Widening that ignores the function lets     The function gives the side of widening,    ``test=workload`` (early-reject
+                hidden less quads push the maximum up       covered pixels only (section 4.3).          share); ``test=functions``
+                until early rejects fade out.
+R7    high      A direct quad waits behind a commit burst   Waiting-direct count per slot; a commit to  Message and pipeline models
+                while a younger reorder quad to the same    a slot is held while it is above zero       (order); ``test=order``
+                pixel commits first, so the older depth     (section 5.2).
+                wins.
+R8    high      The tag stage with match, increment,        The tag stage keeps match, route and        Placed timing of the pipe at SS
+                select of count and bound, float compare    count (count plus one kept per entry);      (run record of the trial netlist)
+                and bound write is about 1,300 ps at SS.    the bound test and widening move to the
+                                                            next cycle (section 3.2).
+R9    high      A central hub with three macros puts 33 um  Hub at the east end; channels only between  Floorplan check in CI;
+                of top logic between two pipes against the  pipes; shared buses unregistered between    ``test=latency``
+                12 um channel limit, and a merge register   pipes and granted by the hub; notice in
+                pushes the notice to cycle 9.               6 cycles (sections 3.2, 8).
+R10   medium    Pass masks merged to one lane per side cap  Four pass-mask lanes into the hub; the      ``test=workload``;
+                the slice at 1.82 quads per clock on a      merge takes any two (section 3.4).          ``test=backpressure``
+                55/45 split.
+R11   medium    The quad id is read again at the merge, a   The quad id is read with the commit and     ``test=rob_full`` (exactly one pass
+                third access per reorder quad, and an       queued per pipe in the pass-mask merge      mask per quad id)
+                entry reused at once lends its new id to    (section 3.4).
+                the older pass mask.
+R12   medium    At 16 tiles a pipe has four macros, not     Banks follow the sizing parameter: four     Trial synthesis record
+                four banks of two.                          at 32 tiles, two at 16 (section 6).
+====  ========  ==========================================  ==========================================  ===================================
+
+3 Second review
+===============
+
+The cases of the second review are listed below.
+
+====  ========  ==========================================  ==========================================  ===================================
+Id    Severity  Failing case                                Fix                                         Covered by
+====  ========  ==========================================  ==========================================  ===================================
+S1    high      Dirty tile A is the victim of a miss; the   Each pipe has one L2 request stream that    Message model (data);
+                next quad to A misses into another slot,    keeps its order, and a dirty victim's       ``test=thrash``
+                and a round-robin arbiter sends A's fill    write-back is requested before the fill;
+                before A's write-back, so the fill returns  the L2 keeps request order per address
+                stale depth.                                (section 5.3, interface section 3.3).
+S2    high      A control reset alone returns the depth     The active base is core state, changed      ``test=ctl_reset``;
+                base to its default under a cache of dirty  only at the end of a flush or at a core     ``test=registers``
+                tiles, which are then written to the wrong  reset (section 5.4).
+                buffer.
+S3    medium    A flush writes back dirty tiles while an    A flush stops ``qin_``, waits for every     ``test=protocol`` (flush with a
+                accepted export quad still waits for its    accepted quad, shader returns included,     return outstanding)
+                return; its later commit is lost by the     then writes back (section 5.4).
+                core reset that follows.
+S4    medium    AXI takes a flush command while the core    AXI ready outputs are low during a core     ``test=core_reset``
+                is in reset, and the command is lost.       reset and two cycles after (section 2.2).
+====  ========  ==========================================  ==========================================  ===================================

@@ -1,0 +1,520 @@
+=====================================
+Palermo-ZT depth-test slice
+=====================================
+
+1 Design
+========
+
+Palermo-ZT is the depth-test slice of a desktop GPU. It accepts two 2x2-pixel
+quads per clock from the raster engine, tests them against a cached depth
+buffer and sends a pass mask for every quad to color blend. Quads whose final
+depth is exported by the shader are held in a reorder buffer, so that depth
+writes to every pixel still commit in primitive order. The slice is built on
+ASAP7 for a core clock of 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+The slice contains four identical depth pipes, each a hardened partition
+(``zt_pipe``), and a hub at the east end of the outline that holds the
+distributor, the reorder buffer, the notice and pass-mask outputs, the L2
+arbiter and the registers. Tiles of 8x8 pixels (16 quads) are interleaved over
+the pipes by a hash of the tile address, so all quads of one tile go to one
+pipe.
+
+Each pipe caches 32 tiles. The depth data of a pipe (512 quads of 128 bits) is
+held in eight ``fakeram7_128x64`` macros, which replace the two withdrawn
+``fakeram_256x128`` macros of the previous design at the same latencies.
+
+2 Levels, clocks, resets and modes
+==================================
+
+The names below are used by the constraints and the sign-off limits.
+
+=====================  ==========================================================
+Item                   Value
+=====================  ==========================================================
+Top level              ``zt_slice``, pipe instances ``u_pipe0`` (west) to ``u_pipe3``
+Hardened partition     ``zt_pipe``
+Core clock             ``clk``, 1000 ps
+Control clock          ``ctl_clk``, 2000 ps, divided by 2 from ``clk`` outside the
+                       slice, rising edges aligned with ``clk``
+Core reset             ``rst_n``, active low, synchronous to ``clk``
+Control reset          ``ctl_rst_n``, active low, synchronous to ``ctl_clk``
+Modes                  ``func``, ``shift`` (10 ns on both clocks, ``scan_en`` = 1)
+Scan                   ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]`` at the top,
+                       ``scan_in[3:0]``, ``scan_out[3:0]`` at each pipe
+=====================  ==========================================================
+
+2.1 Clocks
+----------
+
+``ctl_clk`` is defined in the constraints as a clock generated from ``clk``
+with a division of 2 on the ``ctl_clk`` port, so the two clocks form one
+synchronous domain. Paths between them are timed, and the logic uses no
+synchronizer between them. In the ``shift`` mode both ports carry the 10 ns
+shift clock and ``ctl_clk`` is generated with a division of 1. The clock tree
+balances the ``ctl_clk`` sinks to the ``clk`` insertion delay. The pipe sees
+only ``clk``.
+
+A command from the control domain to the core crosses as a toggle. The core
+registers the toggle and takes one pulse from each change, so a command lasts
+exactly one core cycle whatever the phase of ``ctl_clk``.
+
+2.2 Resets
+----------
+
+Both resets are synchronous and act on the next rising edge of their own
+clock. Each must be held for at least four cycles of its clock.
+
+A core reset alone empties every quad in flight, the tile cache (dirty tiles
+are lost, so software flushes first), the reorder buffer and the counters.
+Registers keep their values, and the core adopts the programmed depth base at
+once, because its cache is empty. While ``rst_n`` is low, and for two core
+cycles after it rises, every ready and valid output of the core ports
+(``qin_``, ``ntc_``, ``xdr_``, ``cb_``, ``l2_``) is low. The AXI ready outputs
+are also low during that time, because the flush and counter-clear commands
+are carried out by the core.
+
+A control reset alone returns the registers to their defaults, ends AXI
+transactions in flight without a response, and holds every AXI ready and
+valid output low. The core keeps running. The active depth base and the
+counters are core state and do not change. The new control values take effect
+in the next core cycle, which is a quad boundary because every quad samples
+them in one stage only.
+
+The L2 and the shader cluster share ``rst_n``. A shader return or an L2
+response that arrives with nothing outstanding is dropped and counted.
+
+2.3 Modes
+---------
+
+In the ``func`` mode ``scan_en`` is 0. In the ``shift`` mode ``scan_en`` is 1,
+every flip-flop is a scan flip-flop on one of the chains, clock gates are open
+through their test enable, and the SRAM chip and write enables are forced to 0
+in their wrappers so that shifting never writes a macro.
+
+3 Data flow and pipeline
+========================
+
+3.1 Distribution
+----------------
+
+The hub input register takes up to two quads a cycle from ``qin_``, lane 0
+first. The pipe of each quad is selected from its tile address ``t`` as
+
+    pipe = t[1:0] xor t[3:2] xor t[5:4]
+
+so neighbouring tiles, in rows and in columns of a screen of any power-of-two
+width, spread over the four pipes. The pipe select is computed from the
+``qin_quad`` port before the input register. Both lanes are driven from that
+register onto one 384-bit distribution bus that reaches every pipe, with a pair
+of valid bits for each pipe. The distributor also writes the pipe number of
+every accepted quad, in acceptance order, into the order FIFO.
+
+Each pipe has an input FIFO of 8 quads with credit flow control. The hub
+accepts from ``qin_`` only while every pipe can take two more quads, counting
+the quads already in the hub register.
+
+3.2 Pipe stages
+---------------
+
+The pipe processes quads in arrival order, one a cycle, through the stages
+below. Cycle 0 is the ``qin_`` transfer, and each row ends in a register.
+
+=====  ======================  =================================================
+Cycle  Place                   Stage
+=====  ======================  =================================================
+0      hub                     ``qin_`` transfer, pipe select, hub input register
+1      bus, pipe               distribution bus, pipe input register
+2      pipe                    FIFO bypass, tag match, route decision, pending
+                               count, quad minimum and maximum
+3      pipe                    early bound test, bound widening, decision register
+4      bus, hub                decision bus, hub decision register
+5      hub                     allocation in acceptance order, notice register
+6      port                    ``ntc_valid`` high
+=====  ======================  =================================================
+
+The notice of an export quad therefore leaves 6 cycles after its quad was
+accepted when nothing contends, against the required 8 at most.
+
+The tag stage never waits for a fill. A miss takes a victim slot at once, the
+new slot starts with early reject disabled, and the fill follows. The tag stage
+stalls only when no slot can be a victim (section 5.3), when the early-test
+stage is stalled, or when the quad needs a queue that is full.
+
+3.3 Routes
+----------
+
+The early-test stage sends exactly one route decision per quad to the hub, in
+the pipe's own order.
+
+=========  =====================================================================
+Decision   Meaning
+=========  =====================================================================
+direct     The quad enters the pipe's direct queue and is tested without the
+           reorder buffer. Its pass mask leaves the pipe with its quad id.
+reorder    The quad is held in the pipe's reorder queue until the hub allocates
+           an entry and grants the reorder bus. Its final test runs when the
+           entry commits.
+reject     Every covered pixel fails by the early test. A pass mask of zero
+           leaves the pipe at once with the quad id. No entry is allocated.
+=========  =====================================================================
+
+A quad takes the reorder path when its export mode is not none, or when its
+tile's pending count is above zero, unless it is rejected early. An export
+quad gets a notice in both the reorder and the reject case; the notice of a
+rejected quad has a zero mask and a zero tag.
+
+3.4 Hub
+-------
+
+The reorder buffer takes route decisions in acceptance order, up to two a
+cycle, by reading the order FIFO and the head of each pipe's decision queue.
+It allocates an entry only for a reorder decision. The reorder tag is the
+12-bit allocation sequence number, and its low 8 bits are the entry. Every
+entry older than an undecided quad therefore already has its notice out, so
+the head entry can always commit.
+
+An allocated entry of a pipe is filled by the next transfer of that pipe on the
+shared reorder bus. Grants are given in allocation order. The reorder quad
+carries its interpolated depths, which are written to the depth macros for a
+quad without export. The depth of an export quad is written when the shader
+returns it. A return whose tag is not waiting (never issued, already returned,
+or committed) is dropped and counted.
+
+The commit sequencer reads the header and depth macros of the head entry once
+it is ready and sends the commit to its pipe on the commit bus. The quad id
+read at commit is queued for that pipe in the pass-mask merge, which pairs it
+with the pipe's next commit result.
+
+The pass-mask merge takes up to two records a cycle from the four pipe lanes,
+oldest lane first in a rotating order, and drives them on ``cb_``.
+
+3.5 Final test
+--------------
+
+The final test takes work from two queues, the direct queue and the commit
+queue. Each cycle it grants at most one of their heads, reads the addressed
+quad word (tile slot and position) from its bank, registers the read after the
+bank multiplexer, tests the quad in the next cycle and writes the merged word
+in the cycle after. A granted quad whose word is still being written gets the
+merged value by forwarding. In one cycle the final test can read one bank and
+write another, so a pipe tests up to one quad a cycle when banks differ, and
+at least one every two cycles.
+
+A head is granted only when its tile slot is filled. A commit head is held
+while its slot's waiting-direct count is above zero. When both heads can go,
+the older in grant order alternates, so neither queue starves.
+
+4 Depth test
+============
+
+4.1 Compare
+-----------
+
+Depths are IEEE 754 single precision (D32F). A pixel passes when
+``function(source, stored)`` is true, where the source is the interpolated
+depth, or the exported depth for an export quad. The compare follows IEEE 754:
++0 equals -0, infinities are ordered, denormals are compared as their values,
+and any compare with a NaN is false except not-equal, which is true, and
+always.
+
+=====  =============  =====================
+Code   Function       Passes when
+=====  =============  =====================
+0      never          never
+1      less           source < stored
+2      equal          source = stored
+3      less-equal     source <= stored
+4      greater        source > stored
+5      not-equal      source != stored
+6      greater-equal  source >= stored
+7      always         always
+=====  =============  =====================
+
+A covered pixel that passes is written with the source depth when the quad's
+write enable is set. The pass mask is the covered pixels that pass, ANDed with
+the early mask and, for an export quad, with the shader's live mask.
+
+4.2 Export modes and the declared bound
+---------------------------------------
+
+=====  =============  ==============================================
+Code   Export mode    Exported depth of pixel i, z = interpolated
+=====  =============  ==============================================
+0      none           no export, the source is z
+1      greater-equal  exported >= z
+2      less-equal     exported <= z
+3      any            unbounded
+=====  =============  ==============================================
+
+An exported depth that breaks its declared bound is used as returned. The
+early test then may have rejected pixels that the exact test would pass, and
+the slice makes no promise for those pixels.
+
+4.3 Tile bound
+--------------
+
+Each tile slot holds a conservative minimum and maximum of its stored depths
+and a flag that a stored depth may be NaN. The bound is widened in the
+early-test cycle by every quad that can write (write enable set, at least one
+covered pixel), using its covered pixels only. The function gives the side and
+the export mode gives the value.
+
+====================  =======================================================
+Function              Side widened
+====================  =======================================================
+less, less-equal      minimum
+greater, greater-eq.  maximum
+not-equal, always     both
+equal, never          none
+====================  =======================================================
+
+====================  =====================================================
+Export mode           Value range written by the quad
+====================  =====================================================
+none                  [min z, max z] of its covered pixels
+greater-equal         [min z, +inf]
+less-equal            [-inf, max z]
+any                   [-inf, +inf]
+====================  =====================================================
+
+The NaN flag is set by a not-equal or always quad that can write and either
+has a NaN interpolated depth on a covered pixel or has an export mode other
+than none. NaN depths take no part in the minimum and maximum.
+
+A new slot starts with an empty bound (minimum +inf, maximum -inf, flag clear)
+and with early reject disabled. Quads that hit the slot before its fill
+completes widen that bound. When the fill completes, the bound is widened by
+the minimum, maximum and NaN flag of the filled data, and early reject is
+enabled for the slot. The bound never narrows while the tile stays cached.
+
+4.4 Early test
+--------------
+
+A covered pixel is rejected early only when, for every stored value in the
+tile bound and every source value allowed by the export mode, the exact test
+fails. With ``lo`` and ``hi`` the lowest and highest source value allowed
+(``lo`` = z for none and greater-equal, -inf otherwise; ``hi`` = z for none
+and less-equal, +inf otherwise), the rules are:
+
+==============  ===============================================================
+Function        Pixel rejected when
+==============  ===============================================================
+never           always
+less            lo >= maximum, or z is NaN with export none
+less-equal      lo > maximum, or z is NaN with export none
+greater         hi <= minimum, or z is NaN with export none
+greater-equal   hi < minimum, or z is NaN with export none
+equal           hi < minimum or lo > maximum, or z is NaN with export none
+not-equal       export none, z not NaN, minimum = maximum = z, flag clear
+always          never
+==============  ===============================================================
+
+No pixel is rejected while early reject is disabled for the slot, or while the
+``early_enable`` control bit is 0, except by the function never. The early
+mask is the covered pixels that are not rejected. A quad whose early mask is
+zero is rejected.
+
+5 Ordering
+==========
+
+5.1 Rules
+---------
+
+- Per pixel, depth writes commit in primitive order, which is the order in
+  which quads were accepted at ``qin_``.
+- An early reject is taken only when the declared bound proves that the exact
+  test fails.
+- Once a tile holds pending export quads, later quads to that tile take the
+  reorder path as well.
+
+5.2 Counts per tile slot
+------------------------
+
+Each of the 32 slots holds three counts of 9 bits in flip-flops.
+
+================  ===================================  ==========================
+Count             Incremented                          Decremented
+================  ===================================  ==========================
+pending           tag stage, quad on the reorder path  commit granted into the
+                                                       final test, or the quad
+                                                       rejected in cycle 3
+waiting-direct    tag stage, quad on the direct path   direct quad granted, or
+                                                       the quad rejected in
+                                                       cycle 3
+busy              tag stage, every quad                final write of the quad,
+                                                       or its rejection
+================  ===================================  ==========================
+
+The pending count routes later quads. A commit to a slot is held while its
+waiting-direct count is above zero, so a younger reorder quad can't overtake an
+older direct quad to the same pixel. A slot can be a victim only when its
+pending and busy counts are zero and it is not being filled or written back.
+The route decision is taken at the tag stage, before the early test, so the
+increment is made there and undone when the quad is rejected one cycle later.
+
+5.3 Replacement
+---------------
+
+A miss takes a free slot if there is one, else the next slot in round-robin
+order after the last victim that can be a victim. If none can, the tag stage
+stalls until a count falls. A dirty
+victim is written back before the new tile's fill is requested, both through
+the pipe's single L2 request stream, which keeps its order to the L2. A fill of
+a tile therefore always follows the write-back of the same tile, from any slot.
+The L2 keeps request order for each address.
+
+5.4 Flush and depth base
+------------------------
+
+A flush command stops ``qin_``, waits until every accepted quad has been
+tested and written (shader returns included), writes back every dirty tile,
+invalidates every slot, and reports completion once the L2 has accepted the
+last write-back beat. The core then adopts the programmed depth base. The
+depth base therefore changes only at a flush or a core reset, and a tile is
+always written back to the buffer that it was filled from.
+
+6 Memories
+==========
+
+The macro map below compares the old and the new banking.
+
+==============================  ============================  ================================
+Store                           Old                           New
+==============================  ============================  ================================
+Pipe depth, 512 quads x 128     2 x ``fakeram_256x128``       8 x ``fakeram7_128x64``
+bits                            (16.72 x 84.0 um)             (16.72 x 21.6 um)
+ROB depth, 256 x 128 bits       2 x ``fakeram_256x64``        unchanged
+ROB headers, 256 x 32 bits      1 x ``fakeram7_256x32``       unchanged
+Total                           11                            35
+==============================  ============================  ================================
+
+The word address of a quad is its tile slot (5 bits) and position (4 bits).
+The bank is position bits [1:0], and the macro address within the bank is the
+slot and position bits [3:2]. A quad word spans the low macro (pixels 0 and 1)
+and the high macro (pixels 2 and 3) of one bank. A tile's 16 quads spread over
+all four banks, so one fill or write-back beat (two quads, positions 2k and
+2k+1) uses two banks at once.
+
+The ROB header macro holds the quad id (20 bits), position (4), tile slot (5)
+and function (3). The entry's state (2 bits), pipe (2), write enable (1) and
+mask (4) are flip-flops. The depth pair holds the interpolated depths of a
+quad without export, written when the reorder bus delivers it, or the exported
+depths, written on return. Each macro is single-port, so the commit rate is
+one a cycle only while nothing is written, and one every two cycles with
+allocation running.
+
+The wrappers ``zt_sram_128x64``, ``zt_sram_256x64`` and ``zt_sram_256x32``
+force the chip and write enables to 0 while ``scan_en`` is 1. Read data is
+valid in the cycle after a read and is undefined after a cycle without one.
+The kit ships no behavioural model for ``fakeram7_128x64``, and the models of
+the other two OR the written data into the old word, so the project keeps its
+own models of all three under ``sim/``.
+
+7 Partition interface
+=====================
+
+The pipe's ports are listed below. Every signal is registered at its source and
+at its destination. The shared buses from the pipes to the hub are AND-OR trees
+in the top: each pipe drives zeros except in its own cycle, which the hub
+grants. Credit signals return one credit per cycle in which they are high.
+
+==================  ====  =====  ============================================
+Port                Bits  Dir    Function
+==================  ====  =====  ============================================
+``clk``             1     in     core clock
+``rst_n``           1     in     core reset
+``scan_en``         1     in     scan shift enable
+``scan_in``         4     in     scan chain inputs
+``scan_out``        4     out    scan chain outputs
+``dist_valid``      2     in     lane valid for this pipe
+``dist_quad``       384   in     both lanes of the distribution bus
+``dist_credit``     1     out    one input FIFO entry freed
+``dec_valid``       1     out    route decision
+``dec_kind``        2     out    0 direct, 1 reorder, 2 reject
+``dec_mask``        4     out    early mask
+``dec_credit``      1     in     one hub decision queue entry freed
+``rob_grant``       1     in     send the oldest reorder quad next cycle
+``rob_data``        165   out    reorder bus, zero when not granted
+``cmt_valid``       1     in     commit for this pipe
+``cmt_we``          1     in     commit write enable
+``cmt_data``        144   in     commit bus
+``cmt_credit``      1     out    one commit queue entry freed
+``pm_valid``        1     out    pass-mask record
+``pm_commit``       1     out    record is a commit result (quad id in hub)
+``pm_qid``          20    out    quad id of a direct or rejected quad
+``pm_mask``         4     out    pass mask
+``pm_credit``       1     in     one hub pass-mask entry freed
+``l2q_valid``       1     out    L2 request at the head of the stream
+``l2q_write``       1     out    1 write-back, 0 fill
+``l2q_tile``        30    out    tile address
+``l2q_grant``       1     in     request taken by the hub
+``wb_valid``        1     out    write-back beat
+``wb_data``         256   out    write-back bus, zero when not valid
+``wb_credit``       1     in     one hub write-back beat entry freed
+``fill_valid``      1     in     fill beat for this pipe
+``fill_data``       256   in     fill broadcast bus
+``fill_credit``     1     out    one pipe fill buffer entry freed
+``early_enable``    1     in     control bit
+``flush_req``       1     in     flush request (level)
+``flush_ack``       1     out    flush done (level, until the request falls)
+==================  ====  =====  ============================================
+
+The records on these buses use the same field order as the external records
+(the interface specification, section 2), with the tile address replaced by
+the 5-bit tile slot where a slot is carried.
+
+========================  =========================================================
+Record                    Fields, from bit 0
+========================  =========================================================
+reorder bus, 165 bits     depth 128, quad id 20, position 4, tile slot 5,
+                          function 3, mask 4, write enable 1
+commit bus, 144 bits      depth 128, tile slot 5, position 4, mask 4, function 3
+========================  =========================================================
+
+The sizes of the credit pools are the receiving queue depths: the pipe input
+FIFO holds 8 quads, the hub decision queue 8 decisions, the pipe commit queue 4
+commits, the hub pass-mask queue 4 records, the hub write-back buffer 4 beats
+and the pipe fill buffer 4 beats.
+
+8 Floorplan
+===========
+
+The outline is about 5:1. The four pipes sit in a row, ``u_pipe0`` at the west
+end, with channels of at most 12 um between them. The hub, which holds the top's
+units and the three ROB macros, is at the east end beside the ``cb_`` pins, so
+no top logic stands between partitions. The top also owns a north strip and a
+south strip along the whole length, because the long buses are horizontal and
+M7, the only free layer over a pipe, is vertical. The north strip carries the
+distribution, commit and reorder buses, the pass-mask lanes and the route
+decisions. The south strip carries the fill broadcast, the write-back bus and
+the AXI nets.
+
+Pins follow the data flow: ``qin_``, ``ntc_`` and ``xdr_`` on the north edge
+over the hub, ``l2_`` on the south edge under it, ``cb_`` on the east edge and
+``axi_`` on the west edge. The register block sits at the west end of the south
+strip beside the AXI pins.
+
+Each pipe's eight macros stand in two columns of four on its west and east
+edges, with their pins (M4, left edge) facing the logic between them, the low
+halves in one column and the high halves in the other. The pipe's quad,
+commit, reorder, decision and pass-mask pins are on its north edge, its L2 pins
+on its south edge. Pipes route on M1 to M6, the top on M1 to M7, and M8 and M9
+carry power only.
+
+9 Clock, scan and power
+=======================
+
+Both clocks are built as balanced trees from their ports, with ``ctl_clk``
+held to the ``clk`` insertion delay. Clock gates are ``ICGx1_ASAP7_75t_R``
+behind ``zt_clock_gate``, with the test enable tied to ``scan_en``. Flops are
+swapped for scan flops after the floorplan and stitched by location after
+global placement. Each pipe has four chains and the top has four of its own.
+No chain mixes clocks without a lockup latch. Both resets are synchronous, so
+no flop needs an asynchronous pin.
+
+The pipe grid runs from M1 rails to straps on M5 and M6, which are its supply
+pins. The top grid adds M7 straps and an M8 and M9 mesh fed at bump points. The
+3% static drop is shared out as 1% inside a pipe and 2% in the top. For the IR
+analysis the SRAMs draw 3 mW per ``fakeram7_128x64``, 5 mW per
+``fakeram_256x64`` and 3 mW per ``fakeram7_256x32``. At most 32% of the cells
+are SLVT.
