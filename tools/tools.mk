@@ -1,0 +1,49 @@
+# ============================================================================
+# tools.mk  Commands and options of the team's EDA tools
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Programs and versions
+# ----------------------------------------------------------------------------
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+
+# A new tool version redoes every stage that it runs.
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+PNR_VERSION   := $(shell $(PNR) --version 2>/dev/null)
+SIM_VERSION   := $(shell $(SIM) --version 2>/dev/null)
+EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# $(call run_synth,LEVEL,LOG) runs tools/synth_LEVEL.tcl with the SYNTH_*
+# variables of the caller in its environment.
+SYNTH_SCRIPT_zt_pipe  := tools/synth_zt_pipe.tcl
+SYNTH_SCRIPT_zt_slice := tools/synth_zt_slice.tcl
+
+run_synth = $(SYNTH) $(SYNTH_SCRIPT_$(1)) > $(2) 2>&1 \
+    || { tail -n 30 $(2); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+# $(call run_pnr,SCRIPT,LOG) runs one layout stage.
+PNR_FLAGS = -exit -no_init -no_splash -threads $(THREADS)
+
+run_pnr = $(PNR) $(PNR_FLAGS) $(1) > $(2) 2>&1 \
+    || { tail -n 30 $(2); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Simulation and equivalence
+# ----------------------------------------------------------------------------
+# $(call run_sim,FILELIST,TOP,SEED,LOG) compiles and runs a testbench in four
+# states. $(call run_equiv,JOB,LOG) proves a netlist against its reference;
+# only exit 0 is a pass.
+run_sim = $(SIM) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 \
+    || { tail -n 30 $(4); exit 1; }
+
+run_equiv = $(EQUIV) --config $(1) > $(2) 2>&1 \
+    || { tail -n 30 $(2); exit 1; }
