@@ -1,0 +1,131 @@
+# ============================================================================
+# Makefile  Build of the Palermo-ZT slice and its pipe partition
+# ============================================================================
+
+BUILD   ?= build
+THREADS ?= 4
+PYTHON  ?= python3
+
+.DEFAULT_GOAL := place-pipe
+
+include tools/tools.mk
+
+.PHONY: FORCE
+
+# ----------------------------------------------------------------------------
+# Content sums
+# ----------------------------------------------------------------------------
+# A stage's sum file holds the hashes of its input files and settings, and is
+# rewritten only when they change. Stages depend on sums, not on the inputs'
+# times, so a fresh checkout or an unchanged regeneration redoes nothing.
+define content_sum
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+KIT_DIR := $(BUILD)/kit
+KIT_TCL := $(KIT_DIR)/kit.tcl
+
+$(KIT_TCL): FORCE
+	@$(PYTHON) flow/setup_kit.py --out $(KIT_DIR)
+
+# ----------------------------------------------------------------------------
+# Pipe partition
+# ----------------------------------------------------------------------------
+PIPE_DIR     := $(BUILD)/zt_pipe
+PIPE_RTL     := $(sort $(wildcard rtl/*.sv))
+PIPE_SDC     := sdc/zt_pipe.func.sdc
+PIPE_VT      := R L
+PIPE_NETLIST := $(PIPE_DIR)/synth/zt_pipe.v
+PIPE_LAYOUT  := $(PIPE_DIR)/layout
+PIPE_REPORTS := $(PIPE_DIR)/reports
+PIPE_LOGS    := $(PIPE_DIR)/logs
+PIPE_DEF     := $(PIPE_LAYOUT)/zt_pipe.placed.def
+PIPE_PICTURE := $(PIPE_REPORTS)/zt_pipe.placed.png
+
+PIPE_ENV = KIT_TCL=$(KIT_TCL) THREADS=$(THREADS) PIPE_VT="$(PIPE_VT)" \
+    PIPE_SDC=$(PIPE_SDC) PIPE_NETLIST=$(PIPE_NETLIST) REPORT_DIR=$(PIPE_REPORTS)
+
+.PHONY: synth-pipe floorplan-pipe place-pipe
+
+synth-pipe: $(PIPE_NETLIST)
+floorplan-pipe: $(PIPE_LAYOUT)/2_4_scan_swap.odb
+place-pipe: $(PIPE_DEF) $(PIPE_PICTURE)
+
+# Synthesis
+$(PIPE_DIR)/synth.sum: $(KIT_TCL) FORCE
+	$(call content_sum,$(PIPE_RTL) $(PIPE_SDC) $(SYNTH_SCRIPT_zt_pipe) $(KIT_TCL),"$(PIPE_VT)" "$(SYNTH_VERSION)")
+
+$(PIPE_NETLIST): $(PIPE_DIR)/synth.sum
+	@mkdir -p $(PIPE_LOGS)
+	@echo "pipe: $(notdir $@)"
+	@env $(PIPE_ENV) SYNTH_OUT=$(@D) SYNTH_SDC=$(PIPE_SDC) SYNTH_VT="$(PIPE_VT)" \
+	    SYNTH_RTL="$(PIPE_RTL)" $(call run_synth,zt_pipe,$(PIPE_LOGS)/synth.log)
+
+# Layout stages: each reads the database of the one before and writes its own.
+# A stage's sum covers its script, the shared set-up and its input database.
+PIPE_STAGE_INPUTS := flow/zt_pipe/load.tcl $(PIPE_SDC) $(KIT_TCL)
+
+$(PIPE_DIR)/%.sum: $(KIT_TCL) FORCE
+	$(call content_sum,$(PIPE_STAGE_INPUTS) $(filter-out $(KIT_TCL) FORCE,$^),"$(PIPE_VT)" "$(PNR_VERSION)")
+
+$(PIPE_DIR)/floorplan.sum:    flow/zt_pipe/floorplan.tcl    $(PIPE_NETLIST)
+$(PIPE_DIR)/tapcell.sum:      flow/zt_pipe/tapcell.tcl      $(PIPE_LAYOUT)/2_1_floorplan.odb
+$(PIPE_DIR)/pdn.sum:          flow/zt_pipe/pdn.tcl          $(PIPE_LAYOUT)/2_2_tapcell.odb
+$(PIPE_DIR)/scan_swap.sum:    flow/zt_pipe/scan_swap.tcl    $(PIPE_LAYOUT)/2_3_pdn.odb
+$(PIPE_DIR)/place_first.sum:  flow/zt_pipe/global_place.tcl $(PIPE_LAYOUT)/2_4_scan_swap.odb
+$(PIPE_DIR)/scan_stitch.sum:  flow/zt_pipe/scan_stitch.tcl  $(PIPE_LAYOUT)/3_1_place_first.odb
+$(PIPE_DIR)/place.sum:        flow/zt_pipe/global_place.tcl $(PIPE_LAYOUT)/3_2_scan_stitch.odb
+$(PIPE_DIR)/report.sum:       flow/zt_pipe/report.tcl       $(PIPE_LAYOUT)/3_3_place.odb
+$(PIPE_DIR)/picture.sum:      flow/zt_pipe/picture.tcl      $(PIPE_DEF)
+
+# $(call pipe_stage,SCRIPT,INPUT_DATABASE) runs one stage into the target.
+pipe_stage = @mkdir -p $(PIPE_LAYOUT) $(PIPE_REPORTS) $(PIPE_LOGS); \
+    echo "pipe: $(notdir $@)"; \
+    env $(PIPE_ENV) $(if $(2),STAGE_IN=$(2)) STAGE_OUT=$@ \
+    $(call run_pnr,flow/zt_pipe/$(1).tcl,$(PIPE_LOGS)/$(basename $(notdir $@)).log)
+
+$(PIPE_LAYOUT)/2_1_floorplan.odb: $(PIPE_DIR)/floorplan.sum
+	$(call pipe_stage,floorplan,)
+
+$(PIPE_LAYOUT)/2_2_tapcell.odb: $(PIPE_DIR)/tapcell.sum
+	$(call pipe_stage,tapcell,$(PIPE_LAYOUT)/2_1_floorplan.odb)
+
+$(PIPE_LAYOUT)/2_3_pdn.odb: $(PIPE_DIR)/pdn.sum
+	$(call pipe_stage,pdn,$(PIPE_LAYOUT)/2_2_tapcell.odb)
+
+$(PIPE_LAYOUT)/2_4_scan_swap.odb: $(PIPE_DIR)/scan_swap.sum
+	$(call pipe_stage,scan_swap,$(PIPE_LAYOUT)/2_3_pdn.odb)
+
+$(PIPE_LAYOUT)/3_1_place_first.odb: $(PIPE_DIR)/place_first.sum
+	$(call pipe_stage,global_place,$(PIPE_LAYOUT)/2_4_scan_swap.odb)
+
+$(PIPE_LAYOUT)/3_2_scan_stitch.odb: $(PIPE_DIR)/scan_stitch.sum
+	$(call pipe_stage,scan_stitch,$(PIPE_LAYOUT)/3_1_place_first.odb)
+
+$(PIPE_LAYOUT)/3_3_place.odb: $(PIPE_DIR)/place.sum
+	$(call pipe_stage,global_place,$(PIPE_LAYOUT)/3_2_scan_stitch.odb)
+
+# Placed DEF, slow-corner timing and cell figures
+$(PIPE_DEF): $(PIPE_DIR)/report.sum
+	@mkdir -p $(PIPE_REPORTS) $(PIPE_LOGS)
+	@echo "pipe: $(notdir $@)"
+	@env $(PIPE_ENV) STAGE_IN=$(PIPE_LAYOUT)/3_3_place.odb PLACED_DEF=$@ \
+	    $(call run_pnr,flow/zt_pipe/report.tcl,$(PIPE_LOGS)/report.log)
+
+# The router draws no pictures, so OpenROAD draws the placement from the DEF.
+$(PIPE_PICTURE): $(PIPE_DIR)/picture.sum
+	@echo "pipe: $(notdir $@)"
+	@env KIT_TCL=$(KIT_TCL) PIPE_VT="$(PIPE_VT)" PLACED_DEF=$(abspath $(PIPE_DEF)) PICTURE=$(abspath $@) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit \
+	    flow/zt_pipe/picture.tcl > $(PIPE_LOGS)/picture.log 2>&1 \
+	    || { tail -n 30 $(PIPE_LOGS)/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+-include flow/zt_slice.mk

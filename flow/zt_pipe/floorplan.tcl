@@ -1,0 +1,171 @@
+# ============================================================================
+# floorplan.tcl  Outline, depth macros and pins of the pipe
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+set block [ord::get_db_block]
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $kit(site)]
+    if {$site ne "NULL"} break
+}
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+
+# ----------------------------------------------------------------------------
+# Depth macros, found by their master
+# ----------------------------------------------------------------------------
+# Each bank holds a low macro (pixels 0 and 1) and a high macro (pixels 2 and
+# 3). The instance name carries the bank index and the half.
+set macro_master fakeram7_128x64
+set name_pattern {bank\D*(\d+).*(lo|hi)}
+
+set columns [dict create lo {} hi {}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    if {[$master getName] ne $macro_master} {
+        error "floorplan: unexpected macro [$inst getName] ([$master getName])"
+    }
+    if {![regexp $name_pattern [$inst getName] -> bank half]} {
+        error "floorplan: no bank and half in [$inst getName]"
+    }
+    dict lappend columns $half [list $bank $inst]
+}
+foreach half {lo hi} {
+    dict set columns $half [lsort -integer -index 0 [dict get $columns $half]]
+}
+set banks [llength [dict get $columns lo]]
+if {$banks != 4 || [llength [dict get $columns hi]] != 4} {
+    error "floorplan: expected four low and four high macros"
+}
+
+set macro [[ord::get_db] findMaster $macro_master]
+set macro_width  [ord::dbu_to_microns [$macro getWidth]]
+set macro_height [ord::dbu_to_microns [$macro getHeight]]
+
+# ----------------------------------------------------------------------------
+# Outline from the cell area
+# ----------------------------------------------------------------------------
+# The core is as tall as one column of four macros. Gaps and margins of eight
+# rows (2.16 um) are also whole M4 pitches, so the macros' M4 pins fall on
+# routing tracks. The width follows from the area at the starting utilization,
+# which counts the macros as the sign-off figure does.
+set utilization 0.52
+set macro_gap   [expr {8 * $row_height}]
+set die_margin  [expr {8 * $row_height}]
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+set core_height [expr {$banks * $macro_height + ($banks - 1) * $macro_gap}]
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
+set core_width  [expr {($cell_area + $macro_area) / $utilization / $core_height}]
+set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+
+set core_lx $die_margin
+set core_ly $die_margin
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+set die_ux  [expr {$core_ux + $die_margin}]
+set die_uy  [expr {$core_uy + $die_margin}]
+
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height $die_ux $die_uy]
+
+initialize_floorplan -site $kit(site) \
+    -die_area  [list 0 0 $die_ux $die_uy] \
+    -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $kit(tracks)
+
+# The partition owns M1 to M6. M1 holds only cell pins and rails, so signals
+# route on M2 to M6.
+set_routing_layers -signal M2-M6
+
+# ----------------------------------------------------------------------------
+# Macro columns on the west and east edges
+# ----------------------------------------------------------------------------
+# The macros' pins lie on their left edge. The low halves stand mirrored in
+# the west column and the high halves upright in the east column, so both
+# columns face the logic between them, and a bank's two halves share a height.
+set west_x $core_lx
+set east_x [expr {$core_ux - $macro_width}]
+foreach half {lo hi} x [list $west_x $east_x] orient {MY R0} {
+    foreach entry [dict get $columns $half] {
+        lassign $entry bank inst
+        set y [expr {$core_ly + $bank * ($macro_height + $macro_gap)}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Rows are cut around the macros. The halo keeps 2 um beside the pin edge clear
+# for the router and removes the short rows between stacked macros.
+set halo_x [expr {40 * $site_width}]
+set halo_y [expr {4 * $row_height}]
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# ----------------------------------------------------------------------------
+# Pins by interface
+# ----------------------------------------------------------------------------
+# Pins stay on the stretch of each edge between the macro columns.
+set span_lx [expr {$core_lx + $macro_width + $halo_x}]
+set span_ux [expr {$core_ux - $macro_width - $halo_x}]
+
+proc pins_of {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend names [get_full_name $port]
+        }
+    }
+    return $names
+}
+
+# Each interface takes a share of its edge in proportion to its pins, in the
+# order given, west to east.
+proc spread_pins {edge groups span_lx span_ux} {
+    set total 0
+    foreach group $groups {
+        incr total [llength [pins_of $group]]
+    }
+    set x $span_lx
+    foreach group $groups {
+        set names [pins_of $group]
+        set x_end [expr {$x + ($span_ux - $span_lx) * [llength $names] / double($total)}]
+        set_io_pin_constraint -pin_names $names -region $edge:[format %.3f $x]-[format %.3f $x_end]
+        set x $x_end
+    }
+}
+
+# North: the distribution, decision, reorder, commit and pass-mask buses of
+# the north strip.
+spread_pins top {
+    {dist_valid* dist_quad* dist_credit}
+    {dec_valid dec_kind* dec_mask* dec_credit}
+    {rob_grant rob_data*}
+    {cmt_valid cmt_we cmt_data* cmt_credit}
+    {pm_valid pm_commit pm_qid* pm_mask* pm_credit}
+} $span_lx $span_ux
+
+# South: the write-back and fill buses and the L2 requests of the south
+# strip, with clock, reset, scan and control in the middle.
+spread_pins bottom {
+    {wb_valid wb_data* wb_credit}
+    {clk rst_n scan_en scan_in* scan_out* early_enable flush_req flush_ack}
+    {fill_valid fill_data* fill_credit}
+    {l2q_valid l2q_write l2q_tile* l2q_grant}
+} $span_lx $span_ux
+
+place_pins -hor_layers M4 -ver_layers {M3 M5}
+
+write_db $::env(STAGE_OUT)

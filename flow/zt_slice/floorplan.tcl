@@ -1,0 +1,313 @@
+# ============================================================================
+# floorplan.tcl  Outline, pipes, ROB macros, regions and pins of zt_slice
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Views, netlist and constraints
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_lef $kit(tech_lef)
+foreach tag $::env(SLICE_VT) {
+    read_lef $kit(cell_lef,$tag)
+}
+foreach name $kit(macros) {
+    read_lef $kit(macro_lef,$name)
+}
+read_lef $::env(PIPE_LEF)
+
+read_verilog $::env(SLICE_NETLIST)
+link_design zt_slice
+read_sdc $::env(SLICE_SDC)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+foreach lib [$db getLibs] {
+    set site [$lib findSite $kit(site)]
+    if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+proc microns {value} {
+    upvar #0 dbu dbu
+    return [expr {double($value) / $dbu}]
+}
+
+# ----------------------------------------------------------------------------
+# Blocks and logic found in the netlist
+# ----------------------------------------------------------------------------
+set pipes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "zt_pipe"} {
+        lappend pipes [$inst getName]
+    }
+}
+set pipes [lsort $pipes]
+if {$pipes ne {u_pipe0 u_pipe1 u_pipe2 u_pipe3}} {
+    error "floorplan: expected pipes u_pipe0 to u_pipe3, found {$pipes}"
+}
+set pipe_master [$db findMaster zt_pipe]
+set pipe_width  [microns [$pipe_master getWidth]]
+set pipe_height [microns [$pipe_master getHeight]]
+
+# ROB macros by master, listed north to south: the depth halves, then the
+# header.
+set rob_masters {fakeram_256x64 fakeram7_256x32}
+set rob_macros {}
+foreach master $rob_masters {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [$inst getName]
+        }
+    }
+    lappend rob_macros {*}[lsort $found]
+}
+if {[llength $rob_macros] != 3} {
+    error "floorplan: expected 3 ROB macros of $rob_masters, found {$rob_macros}"
+}
+set column_width 0.0
+foreach name $rob_macros {
+    set column_width [expr {max($column_width, [microns [[[$block findInst $name] getMaster] getWidth]])}]
+}
+
+# Standard cells. Synthesis keeps the unit's name on registers and macros
+# only, so the units are anchored by their registers, and the logic between
+# them follows in placement. The register block is kept apart.
+set regs_pattern "$::env(SLICE_REGS)\[./\]*"
+set regs_cells {}
+set unit_cells {}
+set regs_area  0.0
+set logic_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set name [$inst getName]
+    if {[string match $regs_pattern $name]} {
+        lappend regs_cells $inst
+        set regs_area [expr {$regs_area + $area}]
+    } else {
+        set logic_area [expr {$logic_area + $area}]
+        if {[regexp {^u_[^./]+[./]} $name]} {
+            lappend unit_cells $inst
+        }
+    }
+}
+if {![llength $regs_cells]} {
+    error "floorplan: no cells of $::env(SLICE_REGS) in the netlist"
+}
+
+# Registers that launch or catch a strip bus are left out of the anchors, so
+# that placement can set them between the hub and the far pipe. They are
+# found as those within three gates of a pipe pin; wide nets such as clocks
+# and enables are not followed.
+proc reaches_pipe {inst direction depth} {
+    foreach iterm [$inst getITerms] {
+        if {$direction eq "out" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getITermCount] > 32} continue
+        foreach other [$net getITerms] {
+            if {$direction eq "out" ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
+            set next   [$other getInst]
+            set master [$next getMaster]
+            if {[$master getName] eq "zt_pipe"} {
+                return 1
+            }
+            if {$depth > 1 && ![$master isBlock] && ![$master isSequential]} {
+                if {[reaches_pipe $next $direction [expr {$depth - 1}]]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+set anchors {}
+set bus_registers 0
+foreach inst $unit_cells {
+    if {[reaches_pipe $inst out 3] || [reaches_pipe $inst in 3]} {
+        incr bus_registers
+    } else {
+        lappend anchors $inst
+    }
+}
+puts "floorplan: [llength $anchors] hub anchors, $bus_registers bus registers left free"
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The strips carry the long buses, about 820 wires in the north and 600 in
+# the south, on the horizontal layers M4 and M6 at 36 tracks per um. At 30
+# and 20 um they fill about 75% and 82% of those tracks.
+set channel_max  12.0
+set north_target 30.0
+set south_target 20.0
+set halo         2.0
+
+# Blocks stand on the top's track grid, x on the M5 pitch and y on the common
+# pitch of M4 and M6, so that their pins meet the top's tracks.
+set x_grid 0.048
+set y_grid 0.192
+set south_strip [expr {round($south_target / $y_grid) * $y_grid}]
+set die_height  [expr {ceil(($south_strip + $pipe_height + $north_target) / $row_height) * $row_height}]
+set north_strip [expr {$die_height - $south_strip - $pipe_height}]
+
+# The hub is sized to hold the top's logic at half density beside the ROB
+# column, and the register region its own, which leaves room for the clock
+# tree, repair and scan.
+set density     0.5
+set hub_logic   [expr {$logic_area / $density / $die_height}]
+set hub_width   [expr {ceil(($column_width + $halo + $hub_logic) / $site_width) * $site_width}]
+
+set pipe_x [list 0.0]
+foreach index {1 2 3} {
+    set west [lindex $pipe_x end]
+    lappend pipe_x [expr {floor(($west + $pipe_width + $channel_max) / $x_grid) * $x_grid}]
+}
+set hub_x     [expr {[lindex $pipe_x end] + $pipe_width}]
+set die_width [expr {ceil(($hub_x + $hub_width) / $site_width) * $site_width}]
+
+initialize_floorplan \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height] \
+    -site $kit(site)
+source $kit(tracks)
+
+# ----------------------------------------------------------------------------
+# Pipes
+# ----------------------------------------------------------------------------
+# Every partition stands upright with its bus pins on the north edge, so the
+# copies are placed in a row without mirroring.
+foreach index {0 1 2 3} x $pipe_x {
+    place_macro -macro_name u_pipe$index -location [list $x $south_strip] -orientation R0 -exact
+    [$block findInst u_pipe$index] setPlacementStatus FIRM
+}
+
+set channels {}
+foreach index {1 2 3} {
+    set west [[[$block findInst u_pipe[expr {$index - 1}]] getBBox] xMax]
+    set east [[[$block findInst u_pipe$index] getBBox] xMin]
+    lappend channels [microns [expr {$east - $west}]]
+}
+if {[tcl::mathfunc::max {*}$channels] > $channel_max} {
+    error "floorplan: channels {$channels} exceed $channel_max um"
+}
+set pipes_west [microns [[[$block findInst u_pipe0] getBBox] xMax]]
+set pipes_east [microns [[[$block findInst u_pipe3] getBBox] xMin]]
+
+# ----------------------------------------------------------------------------
+# ROB macros
+# ----------------------------------------------------------------------------
+# The macros stand in one column flush with the east edge, with their pins
+# (M4, west edge in R0) facing the hub logic. The column sits low, so the cb_
+# pins get the east edge above it. Two rows between macros keep the supply
+# rails of neighbours apart, which their grids would otherwise join by vias.
+set column_bottom [expr {round(4.0 / $row_height) * $row_height}]
+set macro_gap     [expr {2 * $row_height}]
+set y $column_bottom
+foreach name [lreverse $rob_macros] {
+    set master [[$block findInst $name] getMaster]
+    set width  [microns [$master getWidth]]
+    place_macro -macro_name $name -location [list [expr {$die_width - $width}] $y] -orientation R0
+    set y [expr {$y + [microns [$master getHeight]] + $macro_gap}]
+}
+set column_top [expr {$y - $macro_gap}]
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Rows left in the channels are removed, so no top logic stands between
+# partitions and the channels carry wires only.
+set channel_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y_low [microns [$box yMin]]
+    if {$y_low < $south_strip || $y_low >= $south_strip + $pipe_height} continue
+    if {[microns [$box xMin]] > $pipes_west && [microns [$box xMax]] < $pipes_east} {
+        odb::dbRow_destroy $row
+        incr channel_rows
+    }
+}
+puts "floorplan: $channel_rows row pieces removed from the channels"
+
+set tap_cell TAPCELL_ASAP7_75t_[lindex $::env(SLICE_VT) 0]
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $halo -halo_width_y $halo
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+# The register block goes to the west end of the south strip, beside the AXI
+# pins, and the anchors of the other units to the hub. Logic, bus registers
+# and buffers join neither, so bus trees and repeaters are free to stand in
+# the strips.
+set regs_height [expr {$south_strip - $halo}]
+set regs_width  [expr {ceil($regs_area / $density / $regs_height / $site_width) * $site_width}]
+
+proc make_region {name box cells} {
+    upvar #0 block block dbu dbu
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    foreach inst $cells {
+        $region addInst $inst
+    }
+}
+make_region regs [list 0 0 $regs_width $regs_height] $regs_cells
+make_region hub  [list [expr {$hub_x + $halo}] 0 $die_width $die_height] $anchors
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Pins stay on M4 and M5, clear of the rails and the straps of M7 to M9.
+set pipes_top [expr {$south_strip + $pipe_height}]
+set cb_low    [expr {$column_top + $halo}]
+
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] {
+        lappend names [get_full_name $port]
+    }
+    return $names
+}
+
+set_io_pin_constraint -pin_names [port_names {qin_* ntc_* xdr_*}] -region top:$hub_x-$die_width
+set_io_pin_constraint -pin_names [port_names l2_*] -region bottom:$hub_x-$die_width
+set_io_pin_constraint -pin_names [port_names cb_*] -region right:$cb_low-$die_height
+set_io_pin_constraint -pin_names [port_names {axi_* ctl_clk ctl_rst_n}] -region left:0-$south_strip
+set_io_pin_constraint -pin_names [port_names {clk rst_n scan_*}] -region left:$pipes_top-$die_height
+place_pins -hor_layers M4 -ver_layers M5
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ----------------------------------------------------------------------------
+# Outline record
+# ----------------------------------------------------------------------------
+set record [open $::env(REPORT_DIR)/outline.rpt w]
+puts $record [format "%-24s %10s %10s" item width_um height_um]
+puts $record [format "%-24s %10.3f %10.3f" pipe $pipe_width $pipe_height]
+foreach index {1 2 3} width $channels {
+    puts $record [format "%-24s %10.3f %10s" "channel $index" $width -]
+}
+puts $record [format "%-24s %10.3f %10.3f" "pipes and channels" $hub_x $pipe_height]
+puts $record [format "%-24s %10.3f %10.3f" "north strip" $die_width $north_strip]
+puts $record [format "%-24s %10.3f %10.3f" "south strip" $die_width $south_strip]
+puts $record [format "%-24s %10.3f %10.3f" hub [expr {$die_width - $hub_x}] $die_height]
+puts $record [format "%-24s %10.3f %10.3f" "ROB column" $column_width [expr {$column_top - $column_bottom}]]
+puts $record [format "%-24s %10.3f %10.3f" "register region" $regs_width $regs_height]
+puts $record [format "%-24s %10.3f %10.3f" die $die_width $die_height]
+puts $record [format "%-24s %10.3f" "aspect ratio" [expr {$die_width / $die_height}]]
+puts $record [format "%-24s %10.1f" "top logic area um2" $logic_area]
+puts $record [format "%-24s %10.1f" "register area um2" $regs_area]
+close $record
+
+write_db $::env(STAGE_OUT)

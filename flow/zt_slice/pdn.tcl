@@ -1,0 +1,141 @@
+# ============================================================================
+# pdn.tcl  Top power grid and bump feed points of zt_slice
+# ============================================================================
+
+read_db $::env(STAGE_IN)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_width  [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Strap pattern
+# ----------------------------------------------------------------------------
+# VDD and VSS straps on M7 alternate 5.4 um apart. The pattern is shifted so
+# that both nets cross the narrowest ROB macro, whose own grid spans only its
+# supply pins. Offsets give strap centres.
+set m7_pitch 10.8
+set m7_width 0.544
+set narrowest ""
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni {fakeram_256x64 fakeram7_256x32}} continue
+    if {$narrowest eq "" || [$master getWidth] < [[$narrowest getMaster] getWidth]} {
+        set narrowest $inst
+    }
+}
+set box [$narrowest getBBox]
+set narrow_centre [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+set m7_offset [expr {fmod($narrow_centre - $m7_pitch / 4, $m7_pitch)}]
+
+# M9 straps alternate every 6.25 um, so a bump pad of 16 um always covers a
+# strap of its own net.
+set m9_pitch 12.5
+set m9_width 1.6
+set m9_offset [expr {$m9_pitch / 2}]
+
+# ----------------------------------------------------------------------------
+# Top grid
+# ----------------------------------------------------------------------------
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid top -layer M8 -width 1.6       -pitch 12.0      -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
+
+# Cut pitches of 0.08 (V6) and 0.114 (V8) keep the via arrays within the
+# sign-off deck's spacing, which is wider than the technology LEF's.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.08
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Pipes
+# ----------------------------------------------------------------------------
+# Each pipe brings its own grid up to M6 straps, which the top's M7 crosses.
+define_pdn_grid -name pipes -macro -cells {^zt_pipe$} -voltage_domains CORE
+add_pdn_connect -grid pipes -layers {M6 M7} -cut_pitch 0.08
+
+# ----------------------------------------------------------------------------
+# ROB macros
+# ----------------------------------------------------------------------------
+# Supply pins are M4 rails across each macro, picked up by M5 and M6 straps
+# over it. The grid spans the supply pins rather than the outline, so it stops
+# short of the east edge and makes no pins there.
+define_pdn_grid -name rob -macro -cells {^fakeram_256x64$ ^fakeram7_256x32$} \
+    -voltage_domains CORE -grid_over_pg_pins -starts_with POWER
+add_pdn_stripe -grid rob -layer M5 -width 0.12  -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid rob -layer M6 -width 0.288 -pitch 4.32 -offset 1.08
+add_pdn_connect -grid rob -layers {M4 M5}
+add_pdn_connect -grid rob -layers {M5 M6}
+add_pdn_connect -grid rob -layers {M6 M7} -cut_pitch 0.08
+
+pdngen -dont_add_pins -failed_via_report $::env(REPORT_DIR)/pdn_failed_vias.rpt
+
+# Every pipe, macro and tap must reach the straps of its net. The grid has no
+# pins, because the bumps feed it.
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning -dont_require_terminals \
+        -error_file $::env(REPORT_DIR)/grid_$net.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Bump feed points
+# ----------------------------------------------------------------------------
+# Bumps of 16 um stand on a 25 um grid in rows 50 um apart, VDD and VSS in a
+# checkerboard, so each rail's bumps are 50 um apart along a row. Each feeds
+# the M9 straps of its net under it at four points.
+set pad_half 8.0
+set m9_centres [dict create VDD {} VSS {}]
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+            set centre [expr {double([$wire xMin] + [$wire xMax]) / 2 / $dbu}]
+            if {$centre ni [dict get $m9_centres $name]} {
+                dict lappend m9_centres $name $centre
+            }
+        }
+    }
+}
+
+set sources [dict create VDD {} VSS {}]
+set first_column $m9_offset
+foreach row {-1 0 1} {
+    set bump_y [expr {$die_height / 2 + 50.0 * $row}]
+    for {set column 0} {$first_column + 25.0 * $column <= $die_width - $pad_half} {incr column} {
+        set bump_x [expr {$first_column + 25.0 * $column}]
+        if {$bump_x < $pad_half} continue
+        set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+        foreach x [dict get $m9_centres $net] {
+            if {abs($x - $bump_x) > $pad_half - $m9_width / 2} continue
+            foreach dy {-6.0 -2.0 2.0 6.0} {
+                dict lappend sources $net [format {["M9", %.3f, %.3f]} $x [expr {$bump_y + $dy}]]
+            }
+        }
+    }
+}
+
+set toml [open $::env(REPORT_DIR)/power_sources.toml w]
+puts $toml "\[power\]"
+foreach net {VDD VSS} {
+    puts $toml "sources.$net = \["
+    puts $toml "    [join [dict get $sources $net] ",\n    "]"
+    puts $toml "\]"
+}
+close $toml
+puts "pdn: [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS feed points"
+
+write_db $::env(STAGE_OUT)

@@ -1,0 +1,105 @@
+# ============================================================================
+# place.tcl  Timing-driven global placement of the top's own logic
+# ============================================================================
+
+set reports $::env(REPORT_DIR)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] libraries.tcl]
+read_db $::env(STAGE_IN)
+read_sdc $::env(SLICE_SDC)
+source $kit(set_rc)
+
+set_dont_use {
+    DFFHQx4_*
+    SDF*
+    ICG*
+    *x1p*_ASAP7*
+    *xp*_ASAP7*
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -density 0.6
+estimate_parasitics -placement
+repair_design
+
+# Setup repair with ideal clocks, so that the long buses are judged with their
+# repeaters sized before the clock tree is built.
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Timing at the slow corner, ideal clocks
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+set timing $reports/timing.rpt
+report_worst_slack -max                                        >  $timing
+report_tns                                                     >> $timing
+report_checks -path_delay max -group_path_count 5              >> $timing
+report_checks -path_delay min                                  >> $timing
+
+set strips $reports/strips.rpt
+close [open $strips w]
+proc strip_paths {file title args} {
+    set channel [open $file a]
+    puts $channel "\n# $title"
+    close $channel
+    report_checks -path_delay max -fields {fanout cap slew} {*}$args >> $file
+}
+strip_paths $strips "Distribution bus, hub to u_pipe0" -to   [get_pins u_pipe0/dist_quad*]
+strip_paths $strips "Commit bus, hub to every pipe"    -to   [get_pins u_pipe*/cmt_data*]
+strip_paths $strips "Reorder bus, pipes to hub"        -from [get_pins u_pipe*/rob_data*]
+strip_paths $strips "Fill broadcast, hub to every pipe" -to  [get_pins u_pipe*/fill_data*]
+strip_paths $strips "Write-back bus, pipes to hub"     -from [get_pins u_pipe*/wb_data*]
+
+# ----------------------------------------------------------------------------
+# Hub utilization
+# ----------------------------------------------------------------------------
+# Cell area over row area, both within the hub east of u_pipe3.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set hub_x [[[$block findInst u_pipe3] getBBox] xMax]
+
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set width [expr {[$box xMax] - max([$box xMin], $hub_x)}]
+    if {$width > 0} {
+        set row_area [expr {$row_area + double($width) * [$box dy] / $dbu / $dbu}]
+    }
+}
+
+set logic_area 0.0
+set tap_area   0.0
+set logic_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set box [$inst getBBox]
+    if {([$box xMin] + [$box xMax]) / 2 < $hub_x} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
+        set logic_area [expr {$logic_area + $area}]
+        incr logic_cells
+    }
+}
+
+set utilization $reports/hub_utilization.rpt
+set record [open $utilization w]
+puts $record [format "%-28s %12.1f" "hub row area um2" $row_area]
+puts $record [format "%-28s %12d"   "hub logic cells" $logic_cells]
+puts $record [format "%-28s %12.1f" "hub logic area um2" $logic_area]
+puts $record [format "%-28s %12.1f" "hub tap area um2" $tap_area]
+puts $record [format "%-28s %12.1f" "hub utilization %" [expr {100 * ($logic_area + $tap_area) / $row_area}]]
+close $record
+report_design_area > $reports/area.rpt
+
+write_db  $::env(STAGE_OUT)
+write_def $::env(PLACED_DEF)
