@@ -161,10 +161,17 @@ counted in ``L2_DROPS``.
 3.4 Reset and ready
 -------------------
 
-During a core reset and for two core cycles after it, ``qin_ready``,
-``xdr_ready``, ``l2_rsp_ready``, ``ntc_valid``, ``cb_valid`` and
-``l2_req_valid`` are low, and so are ``axi_awready``, ``axi_wready`` and
-``axi_arready``. During a control reset every AXI output is low. The first
+Let E0 be the first rising edge of ``clk`` at which ``rst_n`` is sampled low
+and E1 the first at which it is sampled high again. ``ntc_valid``,
+``cb_valid`` and ``l2_req_valid`` are low after the edge that follows E0 and
+stay low until at least the edge that follows E1. ``qin_ready``,
+``xdr_ready`` and ``l2_rsp_ready`` are low over the same span and for two more
+``clk`` cycles. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are
+registered on ``ctl_clk``, so they are low from the first ``ctl_clk`` edge at
+or after the edge that follows E0 until the ready outputs of the core ports
+rise again. Every AXI valid and ready output is low from the ``ctl_clk`` edge that
+follows the first edge at which ``ctl_rst_n`` is sampled low until the edge
+that follows the first edge at which it is sampled high again. The first
 cycle after either reset ends can carry a transfer once its ready is high.
 
 4 Registers

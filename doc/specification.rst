@@ -19,9 +19,11 @@ arbiter and the registers. Tiles of 8x8 pixels (16 quads) are interleaved over
 the pipes by a hash of the tile address, so all quads of one tile go to one
 pipe.
 
-Each pipe caches 32 tiles. The depth data of a pipe (512 quads of 128 bits) is
-held in eight ``fakeram7_128x64`` macros, which replace the two withdrawn
-``fakeram_256x128`` macros of the previous design at the same latencies.
+Each pipe caches 16 tiles, the value of the sizing parameter ``TILES`` chosen
+after trial synthesis (section 6.1). The depth data of a pipe (256 quads of
+128 bits) is held in four ``fakeram7_128x64`` macros, which replace the
+withdrawn ``fakeram_256x128`` macro of the previous design at the same
+latencies.
 
 2 Levels, clocks, resets and modes
 ==================================
@@ -61,17 +63,23 @@ exactly one core cycle whatever the phase of ``ctl_clk``.
 2.2 Resets
 ----------
 
-Both resets are synchronous and act on the next rising edge of their own
-clock. Each must be held for at least four cycles of its clock.
+Both resets are synchronous. ``rst_n`` is registered once in the hub, next to
+its pin, and once more at the input of each pipe, because it must cross the
+outline like any other bus. The hub therefore enters and leaves reset one
+cycle after ``rst_n``, and the pipes two cycles after. ``ctl_rst_n`` is
+registered once in the register block. Each reset must be held for at least
+four cycles of its clock.
 
 A core reset alone empties every quad in flight, the tile cache (dirty tiles
 are lost, so software flushes first), the reorder buffer and the counters.
 Registers keep their values, and the core adopts the programmed depth base at
-once, because its cache is empty. While ``rst_n`` is low, and for two core
-cycles after it rises, every ready and valid output of the core ports
-(``qin_``, ``ntc_``, ``xdr_``, ``cb_``, ``l2_``) is low. The AXI ready outputs
-are also low during that time, because the flush and counter-clear commands
-are carried out by the core.
+once, because its cache is empty. Every valid and ready output of the core
+ports (``qin_``, ``ntc_``, ``xdr_``, ``cb_``, ``l2_``) is low from the second
+rising edge at which ``rst_n`` is sampled low through the second rising edge
+at which it is sampled high again, and the ready outputs stay low for two
+cycles more, so that no quad reaches a pipe that is still in reset. The AXI
+ready outputs are low during that same time, because the flush and
+counter-clear commands are carried out by the core.
 
 A control reset alone returns the registers to their defaults, ends AXI
 transactions in flight without a response, and holds every AXI ready and
@@ -204,6 +212,19 @@ A head is granted only when its tile slot is filled. A commit head is held
 while its slot's waiting-direct count is above zero. When both heads can go,
 the older in grant order alternates, so neither queue starves.
 
+The counts are kept short in the tag stage: an increment is registered and
+added one cycle later, and in the meantime it is ORed into the slot's
+count-above-zero flag that routes the next quad. Decrements at a grant and the
+undo of a rejected quad are also applied one cycle late. Both only make the
+counts conservative for one cycle.
+
+Fill beats are written one quad a cycle, and write-back beats are read two
+quads a cycle, through banks that the final test leaves idle. An L2 access
+that has waited four cycles claims its banks, and new grants to those banks
+wait until it has been served, so neither fills nor write-backs starve. When a
+fill completes, its minimum, maximum and NaN flag are merged into the slot's
+bound through the early-test stage, which holds for that cycle.
+
 4 Depth test
 ============
 
@@ -330,7 +351,7 @@ zero is rejected.
 5.2 Counts per tile slot
 ------------------------
 
-Each of the 32 slots holds three counts of 9 bits in flip-flops.
+Each tile slot holds three counts of 9 bits in flip-flops.
 
 ================  ===================================  ==========================
 Count             Incremented                          Decremented
@@ -355,9 +376,12 @@ increment is made there and undone when the quad is rejected one cycle later.
 5.3 Replacement
 ---------------
 
-A miss takes a free slot if there is one, else the next slot in round-robin
-order after the last victim that can be a victim. If none can, the tag stage
-stalls until a count falls. A dirty
+A miss takes a free slot if there is one, else a slot that can be a victim.
+Two candidates are prepared in the cycle before, in round-robin order from the
+last victim, and the second is taken when the quad of that cycle used the
+first. If no slot can be a victim, the tag stage stalls until a count falls.
+The tags hold tile address bits [29:2]; bits [1:0] follow from the pipe number
+and the hash, and the pipe learns its number from the quads that it receives. A dirty
 victim is written back before the new tile's fill is requested, both through
 the pipe's single L2 request stream, which keeps its order to the L2. A fill of
 a tile therefore always follows the write-back of the same tile, from any slot.
@@ -376,27 +400,49 @@ always written back to the buffer that it was filled from.
 6 Memories
 ==========
 
-The macro map below compares the old and the new banking.
+The macro map below compares the old banking, drawn for 32 tiles per pipe,
+with the new one at the planned 32 tiles and at the chosen 16 tiles.
 
-==============================  ============================  ================================
-Store                           Old                           New
-==============================  ============================  ================================
-Pipe depth, 512 quads x 128     2 x ``fakeram_256x128``       8 x ``fakeram7_128x64``
-bits                            (16.72 x 84.0 um)             (16.72 x 21.6 um)
-ROB depth, 256 x 128 bits       2 x ``fakeram_256x64``        unchanged
-ROB headers, 256 x 32 bits      1 x ``fakeram7_256x32``       unchanged
-Total                           11                            35
-==============================  ============================  ================================
+========================  ========================  ========================  ========================
+Store                     Old, 32 tiles             New, 32 tiles             New, 16 tiles (built)
+========================  ========================  ========================  ========================
+Pipe depth                2 x ``fakeram_256x128``   8 x ``fakeram7_128x64``   4 x ``fakeram7_128x64``
+                          512 quads                 512 quads, 4 banks        256 quads, 2 banks
+ROB depth, 256 x 128      2 x ``fakeram_256x64``    unchanged                 unchanged
+ROB headers, 256 x 32     1 x ``fakeram7_256x32``   unchanged                 unchanged
+Slice total               11                        35                        19
+========================  ========================  ========================  ========================
 
-The word address of a quad is its tile slot (5 bits) and position (4 bits).
-The bank is position bits [1:0], and the macro address within the bank is the
+The ``fakeram_256x128`` macro is 16.72 x 84.0 um and ``fakeram7_128x64`` is
+16.72 x 21.6 um.
+
+The word address of a quad is its tile slot (4 bits) and position (4 bits).
+With 16 tiles there are two banks: the bank is position bit 0, and the macro
+address within the bank is the slot and position bits [3:1]. At 32 tiles there
+are four banks, the bank is position bits [1:0], and the macro address is the
 slot and position bits [3:2]. A quad word spans the low macro (pixels 0 and 1)
 and the high macro (pixels 2 and 3) of one bank. A tile's 16 quads spread over
-all four banks, so one fill or write-back beat (two quads, positions 2k and
-2k+1) uses two banks at once.
+all banks, and one fill or write-back beat (two quads, positions 2k and 2k+1)
+touches two banks.
 
-The ROB header macro holds the quad id (20 bits), position (4), tile slot (5)
-and function (3). The entry's state (2 bits), pipe (2), write enable (1) and
+6.1 Sizing
+----------
+
+The tiles cached per pipe may be 16 to 32, with four macros per 16 tiles, and
+throughput does not depend on the figure. Trial synthesis of the pipe gave the
+counts below (run record "Trial synthesis and sizing"), and the size nearest
+the estimate of 25,000 instances was taken.
+The planned size of the pipe is corrected to about 30,000 instances.
+
+=====  ========  =========  ======
+Tiles  Cells     Registers  Macros
+=====  ========  =========  ======
+32     36,465    12,476     8
+16     29,380    10,242     4
+=====  ========  =========  ======
+
+The ROB header macro holds the quad id (20 bits), position (4), tile slot (5,
+the top bit zero at 16 tiles) and function (3). The entry's state (2 bits), pipe (2), write enable (1) and
 mask (4) are flip-flops. The depth pair holds the interpolated depths of a
 quad without export, written when the reorder bus delivers it, or the exported
 depths, written on return. Each macro is single-port, so the commit rate is
@@ -433,7 +479,8 @@ Port                Bits  Dir    Function
 ``dec_kind``        2     out    0 direct, 1 reorder, 2 reject
 ``dec_mask``        4     out    early mask
 ``dec_credit``      1     in     one hub decision queue entry freed
-``rob_grant``       1     in     send the oldest reorder quad next cycle
+``rob_grant``       1     in     send the oldest reorder quad; data on the
+                                 bus two cycles after the grant
 ``rob_data``        165   out    reorder bus, zero when not granted
 ``cmt_valid``       1     in     commit for this pipe
 ``cmt_we``          1     in     commit write enable

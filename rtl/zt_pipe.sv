@@ -3,7 +3,7 @@
 // ============================================================================
 
 module zt_pipe #(
-  parameter int TILES = 32,
+  parameter int TILES = 16,
   localparam int SLOT_W = $clog2(TILES),
   localparam int BANKS = TILES / 8,
   localparam int BANK_W = $clog2(BANKS)
@@ -74,6 +74,7 @@ module zt_pipe #(
   logic reset_n;
   logic early_enable_q;
   logic flush_req_q;
+  logic rob_grant_q;
 
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
@@ -83,9 +84,11 @@ module zt_pipe #(
     if (!reset_n) begin
       early_enable_q <= 1'b0;
       flush_req_q <= 1'b0;
+      rob_grant_q <= 1'b0;
     end else begin
       early_enable_q <= early_enable;
       flush_req_q <= flush_req;
+      rob_grant_q <= rob_grant;
     end
   end
 
@@ -252,7 +255,7 @@ module zt_pipe #(
     .direct_load     (direct_load),
     .direct_push     (direct_push),
     .direct_entry    (direct_entry),
-    .rob_grant       (rob_grant),
+    .rob_grant       (rob_grant_q),
     .rob_data        (rob_data),
     .reject_room     (reject_room),
     .reject_push     (reject_push),

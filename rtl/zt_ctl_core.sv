@@ -1,0 +1,257 @@
+// ============================================================================
+// zt_ctl_core.sv  Core-side commands, flush sequence and counters
+// ============================================================================
+
+module zt_ctl_core (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         ctl_in_reset,
+  input  logic         flush_toggle,
+  input  logic         clear_toggle,
+  input  logic         early_enable_set,
+  input  logic [31:0]  program_base,
+
+  output logic         core_live,
+  output logic         qin_open,
+  output logic         early_enable,
+  output logic         flush_req,
+  input  logic [3:0]   flush_ack,
+  output logic [31:0]  active_base,
+
+  input  logic [1:0]   quads_accepted,
+  input  logic [1:0]   records_delivered,
+  input  logic [1:0]   rejects_taken,
+  input  logic [1:0]   reorders_taken,
+  input  logic         return_dropped,
+  input  logic         response_dropped,
+  input  logic         fill_requested,
+  input  logic         writeback_requested,
+  input  logic         order_empty,
+  input  logic         rob_empty,
+  input  logic         l2_idle,
+
+  output logic         flush_busy,
+  output logic         flush_toggle_seen,
+  output logic [31:0]  count_quads,
+  output logic [31:0]  count_rejects,
+  output logic [31:0]  count_reorders,
+  output logic [31:0]  count_return_drops,
+  output logic [31:0]  count_l2_drops,
+  output logic [31:0]  count_fills,
+  output logic [31:0]  count_writebacks
+);
+
+  // ==========================================================================
+  // Reset release
+  // ==========================================================================
+  // Ready outputs stay low for two cycles after the core reset ends.
+  logic live_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live_first <= 1'b0;
+      core_live <= 1'b0;
+    end else begin
+      live_first <= 1'b1;
+      core_live <= live_first;
+    end
+  end
+
+  // ==========================================================================
+  // Commands from the control clock
+  // ==========================================================================
+  // A control reset clears the toggles, and the change it makes is not a
+  // command, so pulses are masked while the control side is in reset.
+  logic flush_toggle_q;
+  logic clear_toggle_q;
+  logic clear_toggle_seen;
+  logic flush_pulse;
+  logic clear_pulse;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_toggle_q <= flush_toggle;
+      clear_toggle_q <= clear_toggle;
+      flush_toggle_seen <= flush_toggle;
+      clear_toggle_seen <= clear_toggle;
+    end else begin
+      flush_toggle_q <= flush_toggle;
+      clear_toggle_q <= clear_toggle;
+      flush_toggle_seen <= flush_toggle_q;
+      clear_toggle_seen <= clear_toggle_q;
+    end
+  end
+
+  assign flush_pulse = (flush_toggle_q ^ flush_toggle_seen) & ~ctl_in_reset;
+  assign clear_pulse = (clear_toggle_q ^ clear_toggle_seen) & ~ctl_in_reset;
+
+  // The control bit is a register, so it is copied in reset as well.
+  always_ff @(posedge clk) begin
+    early_enable <= early_enable_set;
+  end
+
+  // ==========================================================================
+  // Flush sequence
+  // ==========================================================================
+  typedef enum logic [1:0] {
+    FLUSH_IDLE,
+    FLUSH_DRAIN,
+    FLUSH_PIPES,
+    FLUSH_RELEASE
+  } flush_state_t;
+
+  flush_state_t flush_state;
+  logic [3:0]   flush_ack_q;
+  logic [11:0]  outstanding;
+  logic         drained;
+  logic         flush_busy_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_ack_q <= '0;
+    end else begin
+      flush_ack_q <= flush_ack;
+    end
+  end
+
+  // Every accepted quad has left on cb_ once the count is back at zero. The
+  // slice holds far fewer than 4096 quads.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding + 12'(quads_accepted[0]) + 12'(quads_accepted[1])
+                   - 12'(records_delivered[0]) - 12'(records_delivered[1]);
+    end
+  end
+
+  assign drained = order_empty & rob_empty & (outstanding == 12'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_state <= FLUSH_IDLE;
+      flush_req <= 1'b0;
+      active_base <= program_base;
+    end else begin
+      case (flush_state)
+        FLUSH_IDLE: begin
+          if (flush_pulse) begin
+            flush_state <= FLUSH_DRAIN;
+          end
+        end
+        FLUSH_DRAIN: begin
+          if (drained) begin
+            flush_state <= FLUSH_PIPES;
+            flush_req <= 1'b1;
+          end
+        end
+        FLUSH_PIPES: begin
+          if ((&flush_ack_q) && l2_idle) begin
+            flush_state <= FLUSH_RELEASE;
+            flush_req <= 1'b0;
+            active_base <= program_base;
+          end
+        end
+        default: begin
+          if (flush_ack_q == 4'd0) begin
+            flush_state <= FLUSH_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // A command during a flush is merged into the flush in progress.
+  assign flush_busy = flush_state != FLUSH_IDLE;
+  assign flush_busy_next = flush_busy ? ~((flush_state == FLUSH_RELEASE) && (flush_ack_q == 4'd0)) : flush_pulse;
+  assign qin_open = core_live & ~flush_busy_next;
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+  // Events are registered first, so a count trails its event by one cycle.
+  logic [1:0] quads_q;
+  logic [1:0] rejects_q;
+  logic [1:0] reorders_q;
+  logic       return_dropped_q;
+  logic       response_dropped_q;
+  logic       fill_requested_q;
+  logic       writeback_requested_q;
+  logic       clear_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quads_q <= '0;
+      rejects_q <= '0;
+      reorders_q <= '0;
+      return_dropped_q <= 1'b0;
+      response_dropped_q <= 1'b0;
+      fill_requested_q <= 1'b0;
+      writeback_requested_q <= 1'b0;
+      clear_q <= 1'b0;
+    end else begin
+      quads_q <= quads_accepted;
+      rejects_q <= rejects_taken;
+      reorders_q <= reorders_taken;
+      return_dropped_q <= return_dropped;
+      response_dropped_q <= response_dropped;
+      fill_requested_q <= fill_requested;
+      writeback_requested_q <= writeback_requested;
+      clear_q <= clear_pulse;
+    end
+  end
+
+  // A clear loads the increment of its own cycle, so no event is lost.
+  // Each count is split at bit 8, and the upper part only picks between
+  // itself and its increment, which keeps the carry chain short.
+  logic [1:0]  increment [7];
+  logic [31:0] count [7];
+
+  assign increment[0] = 2'(quads_q[0]) + 2'(quads_q[1]);
+  assign increment[1] = 2'(rejects_q[0]) + 2'(rejects_q[1]);
+  assign increment[2] = 2'(reorders_q[0]) + 2'(reorders_q[1]);
+  assign increment[3] = 2'(return_dropped_q);
+  assign increment[4] = 2'(response_dropped_q);
+  assign increment[5] = 2'(fill_requested_q);
+  assign increment[6] = 2'(writeback_requested_q);
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 7; index++) begin
+      logic [8:0]  low_sum;
+      logic [23:0] high_next;
+      low_sum = {1'b0, count[index][7:0]} + {7'd0, increment[index]};
+      high_next = count[index][31:8] + 24'd1;
+      if (!rst_n) begin
+        count[index] <= '0;
+      end else if (clear_q) begin
+        count[index] <= {30'd0, increment[index]};
+      end else if (low_sum[8]) begin
+        count[index] <= {high_next, low_sum[7:0]};
+      end else begin
+        count[index][7:0] <= low_sum[7:0];
+      end
+    end
+  end
+
+  assign count_quads = count[0];
+  assign count_rejects = count[1];
+  assign count_reorders = count[2];
+  assign count_return_drops = count[3];
+  assign count_l2_drops = count[4];
+  assign count_fills = count[5];
+  assign count_writebacks = count[6];
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(outstanding == 12'd0 && (records_delivered != 2'd0)))
+        else $error("more pass masks delivered than quads accepted");
+    end
+  end
+`endif
+
+endmodule
