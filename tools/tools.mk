@@ -47,3 +47,10 @@ run_sim = $(SIM) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 \
 
 run_equiv = $(EQUIV) --config $(1) > $(2) 2>&1 \
     || { tail -n 30 $(2); exit 1; }
+
+# $(call run_prove,LOG) writes the reference of the RTL, fills the job file
+# from equiv_job.yaml.in and runs the proof, with the PROVE_* variables of
+# the caller in its environment.
+PROVE_SCRIPT := tools/prove.sh
+
+run_prove = $(PROVE_SCRIPT) > $(1) 2>&1; status=$$?; tail -n 4 $(1); exit $$status
