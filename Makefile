@@ -46,11 +46,14 @@ PIPE_REPORTS := $(PIPE_DIR)/reports
 PIPE_LOGS    := $(PIPE_DIR)/logs
 PIPE_DEF     := $(PIPE_LAYOUT)/zt_pipe.placed.def
 PIPE_PICTURE := $(PIPE_REPORTS)/zt_pipe.placed.png
+PIPE_PLACED  := $(PIPE_LAYOUT)/zt_pipe.placed.v
+PIPE_NOSCAN  := $(PIPE_LAYOUT)/zt_pipe.placed.noscan.v
+PIPE_EQUIV   := $(PIPE_DIR)/equiv
 
 PIPE_ENV = KIT_TCL=$(KIT_TCL) THREADS=$(THREADS) PIPE_VT="$(PIPE_VT)" \
     PIPE_SDC=$(PIPE_SDC) PIPE_NETLIST=$(PIPE_NETLIST) REPORT_DIR=$(PIPE_REPORTS)
 
-.PHONY: synth-pipe floorplan-pipe place-pipe
+.PHONY: synth-pipe floorplan-pipe place-pipe netlist-pipe equiv-pipe check-floorplan-pipe
 
 synth-pipe: $(PIPE_NETLIST)
 floorplan-pipe: $(PIPE_LAYOUT)/2_4_scan_swap.odb
@@ -82,6 +85,7 @@ $(PIPE_DIR)/scan_stitch.sum:  flow/zt_pipe/scan_stitch.tcl  $(PIPE_LAYOUT)/3_1_p
 $(PIPE_DIR)/place.sum:        flow/zt_pipe/global_place.tcl $(PIPE_LAYOUT)/3_2_scan_stitch.odb
 $(PIPE_DIR)/report.sum:       flow/zt_pipe/report.tcl       $(PIPE_LAYOUT)/3_3_place.odb
 $(PIPE_DIR)/picture.sum:      flow/zt_pipe/picture.tcl      $(PIPE_DEF)
+$(PIPE_DIR)/netlist.sum:      flow/zt_pipe/netlist.tcl      $(PIPE_LAYOUT)/3_3_place.odb
 
 # $(call pipe_stage,SCRIPT,INPUT_DATABASE) runs one stage into the target.
 pipe_stage = @mkdir -p $(PIPE_LAYOUT) $(PIPE_REPORTS) $(PIPE_LOGS); \
@@ -117,6 +121,34 @@ $(PIPE_DEF): $(PIPE_DIR)/report.sum
 	@env $(PIPE_ENV) STAGE_IN=$(PIPE_LAYOUT)/3_3_place.odb PLACED_DEF=$@ \
 	    $(call run_pnr,flow/zt_pipe/report.tcl,$(PIPE_LOGS)/report.log)
 
+# Placed netlist, and a copy without the scan outputs for the proof
+netlist-pipe: $(PIPE_PLACED)
+
+$(PIPE_PLACED) $(PIPE_NOSCAN) &: $(PIPE_DIR)/netlist.sum
+	@mkdir -p $(PIPE_LOGS)
+	@echo "pipe: $(notdir $(PIPE_PLACED))"
+	@env $(PIPE_ENV) STAGE_IN=$(PIPE_LAYOUT)/3_3_place.odb NETLIST_OUT=$(PIPE_PLACED) \
+	    NETLIST_NOSCAN_OUT=$(PIPE_NOSCAN) \
+	    $(call run_pnr,flow/zt_pipe/netlist.tcl,$(PIPE_LOGS)/netlist.log)
+
+# Placed netlist, after scan swap and stitching, against the RTL with scan_en
+# held low. The scan outputs, which the RTL ties low, are left out of both.
+PIPE_PROVE_LIBS = $(foreach tag,$(PIPE_VT),$(shell sed -n 's/^KIT_LIBS_SS_$(tag) := //p' $(KIT_DIR)/kit.mk)) \
+    $(shell sed -n 's/^KIT_MACRO_LIB_fakeram7_128x64 := //p' $(KIT_DIR)/kit.mk)
+
+equiv-pipe: $(PIPE_NOSCAN) $(PIPE_NETLIST)
+	@echo "pipe: equivalence of $(notdir $(PIPE_PLACED))"
+	@env THREADS=$(THREADS) PROVE_TOP=zt_pipe PROVE_RTL="$(PIPE_RTL)" PROVE_NETLIST=$(PIPE_NOSCAN) \
+	    PROVE_WORK=$(PIPE_EQUIV) PROVE_HINTS=$(PIPE_DIR)/synth/stages PROVE_LIBS="$(PIPE_PROVE_LIBS)" \
+	    PROVE_CLOCKS=clk PROVE_CONSTANTS="scan_en: 0" PROVE_REMOVE_PORTS=scan_out PROVE_BUDGET=1800 \
+	    $(call run_prove,$(PIPE_LOGS)/equiv.log)
+
+# Floorplan and scan targets of the placed pipe
+PIPE_CHECK_LEFS = $(shell sed -n 's/^KIT_TECH_LEF := //p; s/^KIT_CELL_LEF_[A-Z]* := //p; s/^KIT_MACRO_LEF_fakeram7_128x64 := //p' $(KIT_DIR)/kit.mk)
+
+check-floorplan-pipe: $(PIPE_DEF)
+	$(PYTHON) scripts/check_floorplan.py --level zt_pipe --def $(PIPE_DEF) --lef $(PIPE_CHECK_LEFS)
+
 # The router draws no pictures, so OpenROAD draws the placement from the DEF.
 $(PIPE_PICTURE): $(PIPE_DIR)/picture.sum
 	@echo "pipe: $(notdir $@)"
@@ -129,3 +161,23 @@ $(PIPE_PICTURE): $(PIPE_DIR)/picture.sum
 # Top level
 # ----------------------------------------------------------------------------
 -include flow/zt_slice.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Steps run in this order and the first failure stops the run. The top is
+# synthesized against the pipe's views, so those are built before it.
+SIGNOFF := signoff
+CI_DIR  := $(BUILD)/ci
+
+.PHONY: ci
+ci:
+	$(SIGNOFF) run signoff/zt_pipe.toml --only lock,design,bench --out $(CI_DIR)/zt_pipe.function
+	$(SIGNOFF) run signoff/zt_slice.toml --only lock,design,bench --out $(CI_DIR)/zt_slice.function
+	$(MAKE) --no-print-directory place-pipe
+	$(MAKE) --no-print-directory check-floorplan-pipe
+	$(MAKE) --no-print-directory equiv-pipe
+	$(SIGNOFF) run signoff/zt_pipe.toml --early $(PIPE_DEF) --out $(CI_DIR)/zt_pipe.early
+	$(MAKE) --no-print-directory pipe-views
+	$(MAKE) --no-print-directory synth-slice
+	$(SIGNOFF) run signoff/zt_slice.toml --early $(SLICE_NETLIST) --out $(CI_DIR)/zt_slice.early

@@ -36,8 +36,8 @@ foreach half {lo hi} {
     dict set columns $half [lsort -integer -index 0 [dict get $columns $half]]
 }
 set banks [llength [dict get $columns lo]]
-if {$banks != 4 || [llength [dict get $columns hi]] != 4} {
-    error "floorplan: expected four low and four high macros"
+if {$banks < 1 || [llength [dict get $columns hi]] != $banks} {
+    error "floorplan: the low and high macros do not pair into banks"
 }
 
 set macro [[ord::get_db] findMaster $macro_master]
@@ -45,13 +45,32 @@ set macro_width  [ord::dbu_to_microns [$macro getWidth]]
 set macro_height [ord::dbu_to_microns [$macro getHeight]]
 
 # ----------------------------------------------------------------------------
-# Outline from the cell area
+# Outline from the slice's shape
 # ----------------------------------------------------------------------------
-# The core is as tall as one column of four macros. Gaps and margins of eight
-# rows (2.16 um) are also whole M4 pitches, so the macros' M4 pins fall on
-# routing tracks. The width follows from the area at the starting utilization,
-# which counts the macros as the sign-off figure does.
-set utilization 0.52
+# The slice is four pipes of die w x h in a row, three channels of at most
+# 12 um and a hub of 86 um, with a north strip of 30 um and a south strip of
+# 20 um along its length. At 5:1 that gives
+#
+#   4w + 3*12 + 86 = 5 (h + 30 + 20),  so  w = (5h + 128) / 4
+#
+# and with the core area A (cells and macros at 52%) and the die margin m,
+#
+#   (w - 2m)(h - 2m) = A
+#
+# which is a quadratic in h. At 16 tiles (5,141 um2 of cells and four macros
+# of 361 um2, A = 12,665 um2) the pipe comes out at 147.4 x 92.9 um and the
+# slice at 711.5 x 142.9 um. The core height is rounded up to whole rows and
+# the width to whole sites.
+set utilization  0.52
+set slice_ratio  5.0
+set pipes        4
+set channel      12.0
+set hub_width    86.0
+set north_strip  30.0
+set south_strip  20.0
+
+# Gaps and margins of eight rows (2.16 um) are also whole M4 pitches (48 nm),
+# so the macros' M4 pins fall on routing tracks.
 set macro_gap   [expr {8 * $row_height}]
 set die_margin  [expr {8 * $row_height}]
 
@@ -66,11 +85,25 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-set core_height [expr {$banks * $macro_height + ($banks - 1) * $macro_gap}]
+# w = a h + b, then (a h + b - 2m)(h - 2m) = A
+set a [expr {$slice_ratio / $pipes}]
+set b [expr {($slice_ratio * ($north_strip + $south_strip) - ($pipes - 1) * $channel - $hub_width) / $pipes}]
+set c [expr {$b - 2 * $die_margin}]
+set p [expr {$c - 2 * $die_margin * $a}]
+set q [expr {-2 * $die_margin * $c - $core_area}]
+set die_height [expr {(-$p + sqrt($p * $p - 4 * $a * $q)) / (2 * $a)}]
+
+set core_height [expr {$die_height - 2 * $die_margin}]
 set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
-set core_width  [expr {($cell_area + $macro_area) / $utilization / $core_height}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+set core_width  [expr {$core_area / $core_height}]
+set core_width  [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+
+set column_height [expr {$banks * $macro_height + ($banks - 1) * $macro_gap}]
+if {$column_height > $core_height} {
+    error "floorplan: a column of $banks macros does not fit a core of [format %.2f $core_height] um"
+}
 
 set core_lx $die_margin
 set core_ly $die_margin
@@ -79,6 +112,10 @@ set core_uy [expr {$core_ly + $core_height}]
 set die_ux  [expr {$core_ux + $die_margin}]
 set die_uy  [expr {$core_uy + $die_margin}]
 
+set slice_width  [expr {$pipes * $die_ux + ($pipes - 1) * $channel + $hub_width}]
+set slice_height [expr {$die_uy + $north_strip + $south_strip}]
+puts [format "floorplan: slice %.1f x %.1f um, ratio %.2f" \
+    $slice_width $slice_height [expr {$slice_width / $slice_height}]]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height $die_ux $die_uy]
 
@@ -97,12 +134,16 @@ set_routing_layers -signal M2-M6
 # The macros' pins lie on their left edge. The low halves stand mirrored in
 # the west column and the high halves upright in the east column, so both
 # columns face the logic between them, and a bank's two halves share a height.
+# The columns are centred on the core in steps of eight rows, which keeps the
+# pins on M4 tracks.
+set step [expr {8 * $row_height}]
+set column_ly [expr {$core_ly + floor(($core_height - $column_height) / 2 / $step + 1e-6) * $step}]
 set west_x $core_lx
-set east_x [expr {$core_ux - $macro_width}]
+set east_x [expr {$core_lx + floor(($core_width - $macro_width) / $site_width + 1e-6) * $site_width}]
 foreach half {lo hi} x [list $west_x $east_x] orient {MY R0} {
     foreach entry [dict get $columns $half] {
         lassign $entry bank inst
-        set y [expr {$core_ly + $bank * ($macro_height + $macro_gap)}]
+        set y [expr {$column_ly + $bank * ($macro_height + $macro_gap)}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
         $inst setPlacementStatus FIRM
     }
@@ -113,6 +154,57 @@ foreach half {lo hi} x [list $west_x $east_x] orient {MY R0} {
 set halo_x [expr {40 * $site_width}]
 set halo_y [expr {4 * $row_height}]
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# ----------------------------------------------------------------------------
+# Macro legality
+# ----------------------------------------------------------------------------
+# The placer leaves FIRM macros where they are, so a fault here would reach
+# the router. Every macro must be fixed, inside the core, on the site and row
+# grid, clear of the others, and have its M4 pins on M4 tracks.
+set core_box  [$block getCoreArea]
+set site_dbu  [$site getWidth]
+set row_dbu   [$site getHeight]
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set faults {}
+set boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend faults "$name is not fixed"
+    }
+    if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin]
+            || [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+        lappend faults "$name leaves the core"
+    }
+    if {([$box xMin] - [$core_box xMin]) % $site_dbu || ([$box yMin] - [$core_box yMin]) % $row_dbu} {
+        lappend faults "$name is off the site grid"
+    }
+    foreach other $boxes {
+        lassign $other other_name other_box
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend faults "$name overlaps $other_name"
+        }
+    }
+    lappend boxes [list $name $box]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer shape
+            if {[$layer getName] ne "M4"} continue
+            set centre [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            if {[lsearch -exact -integer -sorted $m4_tracks $centre] < 0} {
+                lappend faults "$name/[[$iterm getMTerm] getName] is off the M4 tracks"
+            }
+        }
+    }
+}
+if {[llength $faults]} {
+    error "floorplan: [llength $faults] macro faults: [lrange $faults 0 9]"
+}
+puts "floorplan: [llength $boxes] macros legal"
 
 # ----------------------------------------------------------------------------
 # Pins by interface

@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place.tcl  Timing-driven global placement of the pipe
+# global_place.tcl  Timing-driven placement and legalization of the pipe
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
@@ -28,5 +28,11 @@ set incremental [expr {$placed > $movable / 2 ? {-incremental} : {}}]
 # time the ports as sign-off will, and no virtual tree is added.
 set density 0.60
 global_placement -timing_driven -density $density {*}$incremental
+
+# Global placement leaves some cells over the macros' edges. Legalizing puts
+# them on the rows cut around the macros, and the check then stops the flow
+# on any overlap, macros included.
+detailed_placement
+check_placement -verbose
 
 write_db $::env(STAGE_OUT)

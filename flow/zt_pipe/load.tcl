@@ -35,7 +35,21 @@ if {[info exists ::env(STAGE_IN)]} {
 # ----------------------------------------------------------------------------
 # Constraints and wire values
 # ----------------------------------------------------------------------------
-read_sdc $::env(PIPE_SDC)
+# A name that matches nothing is only a warning of the timer, so the messages
+# of the read are kept and any such warning stops the stage.
+sta::redirect_string_begin
+set sdc_failed [catch {read_sdc $::env(PIPE_SDC)} sdc_result]
+set sdc_messages [sta::redirect_string_end]
+puts -nonewline $sdc_messages
+if {$sdc_failed} {
+    error "load: $::env(PIPE_SDC): $sdc_result"
+}
+set unmatched_pattern {^.*\y(?:not found|no matching)\y.*$}
+set unmatched [regexp -all -line $unmatched_pattern $sdc_messages]
+if {$unmatched} {
+    regexp -line $unmatched_pattern $sdc_messages first
+    error "load: $::env(PIPE_SDC) names $unmatched objects that do not exist, first: $first"
+}
 source $kit(set_rc)
 
 # The layout leaves scan_en free, so that the shift paths between scan flops

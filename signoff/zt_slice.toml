@@ -1,0 +1,47 @@
+# ============================================================================
+# zt_slice.toml  Sign-off configuration of the depth-test slice
+# ============================================================================
+include = "signoff/zt_slice.limits.toml"
+design = "designs/zt_slice.json"
+patience = 3
+
+[files]
+synth = "build/zt_slice/synth/zt_slice.v"
+def   = "build/zt_slice/final/zt_slice.def"
+gds   = "build/zt_slice/final/zt_slice.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["sdc/zt_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["sdc/zt_slice.shift.sdc"]
+
+# Hardened pipe and memories
+[[macro]]
+name  = "zt_pipe"
+lef   = "build/zt_pipe/views/zt_pipe.lef"
+gds   = "build/zt_pipe/final/zt_pipe.gds"
+lib   = { slow = "build/zt_pipe/views/zt_pipe_slow.lib", typical = "build/zt_pipe/views/zt_pipe_typical.lib", fast = "build/zt_pipe/views/zt_pipe_fast.lib" }
+report = "build/signoff/zt_pipe/report.json"
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
