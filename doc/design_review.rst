@@ -1,6 +1,6 @@
-=====================================
+========================
 Palermo-ZT design review
-=====================================
+========================
 
 1 Scope
 =======

@@ -1,6 +1,6 @@
-=====================================
+==================================
 Palermo-ZT interface specification
-=====================================
+==================================
 
 1 Ports
 =======
@@ -184,25 +184,25 @@ unlisted address returns zero. Byte strobes apply to the read-write registers.
 Write address and data may come in either order, and each channel holds one
 transaction.
 
-======  ================  ====  =========  ================================================
-Offset  Name              Type  Reset      Content
-======  ================  ====  =========  ================================================
-0x000   ``ID``            RO    0x5A540100 identification
-0x004   ``CTRL``          RW    0x1        bit 0 ``early_enable``
-0x008   ``BASE_LO``       RW    0x0        depth base bits [31:8] in [31:8], [7:0] read 0
-0x00C   ``BASE_HI``       RW    0x0        depth base bits [39:32] in [7:0]
-0x010   ``CMD``           WO    --         bit 0 flush, bit 1 clear counters; read 0
-0x014   ``STATUS``        RO    --         bit 0 flush busy, bit 1 core in reset
-0x018   ``ACTIVE_LO``     RO    --         active depth base bits [31:0]
-0x01C   ``ACTIVE_HI``     RO    --         active depth base bits [39:32]
-0x020   ``QUADS``         RO    0          quads accepted
-0x024   ``REJECTS``       RO    0          quads rejected early
-0x028   ``REORDERS``      RO    0          quads that took the reorder path
-0x02C   ``RET_DROPS``     RO    0          shader returns dropped
-0x030   ``L2_DROPS``      RO    0          L2 response beats dropped
-0x034   ``FILLS``         RO    0          tile fills requested
-0x038   ``WRITEBACKS``    RO    0          tile write-backs requested
-======  ================  ====  =========  ================================================
+======  ================  ====  ===========  ================================================
+Offset  Name              Type  Reset        Content
+======  ================  ====  ===========  ================================================
+0x000   ``ID``            RO    0x5A540100   identification
+0x004   ``CTRL``          RW    0x1          bit 0 ``early_enable``
+0x008   ``BASE_LO``       RW    0x0          depth base bits [31:8] in [31:8], [7:0] read 0
+0x00C   ``BASE_HI``       RW    0x0          depth base bits [39:32] in [7:0]
+0x010   ``CMD``           WO    --           bit 0 flush, bit 1 clear counters; read 0
+0x014   ``STATUS``        RO    --           bit 0 flush busy, bit 1 core in reset
+0x018   ``ACTIVE_LO``     RO    --           active depth base bits [31:0]
+0x01C   ``ACTIVE_HI``     RO    --           active depth base bits [39:32]
+0x020   ``QUADS``         RO    0            quads accepted
+0x024   ``REJECTS``       RO    0            quads rejected early
+0x028   ``REORDERS``      RO    0            quads that took the reorder path
+0x02C   ``RET_DROPS``     RO    0            shader returns dropped
+0x030   ``L2_DROPS``      RO    0            L2 response beats dropped
+0x034   ``FILLS``         RO    0            tile fills requested
+0x038   ``WRITEBACKS``    RO    0            tile write-backs requested
+======  ================  ====  ===========  ================================================
 
 The counters are 32 bits, wrap, and are cleared by a core reset or by the
 clear-counters command. They count in the core domain and are read as they

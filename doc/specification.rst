@@ -1,6 +1,6 @@
-=====================================
+===========================
 Palermo-ZT depth-test slice
-=====================================
+===========================
 
 1 Design
 ========

@@ -6,7 +6,7 @@ SLICE_DIR     := $(BUILD)/zt_slice
 SLICE_RTL     := $(sort $(wildcard rtl/*.sv))
 SLICE_SDC     := sdc/zt_slice.func.sdc
 SLICE_VT      := R L
-SLICE_REGS    := u_regs
+SLICE_REGS    := u_regs u_ctl_core
 SLICE_NETLIST := $(SLICE_DIR)/synth/zt_slice.v
 SLICE_LAYOUT  := $(SLICE_DIR)/layout
 SLICE_REPORTS := $(SLICE_DIR)/reports
@@ -19,8 +19,8 @@ SYNTH_SCRIPT_zt_slice := tools/synth_zt_slice.tcl
 # ----------------------------------------------------------------------------
 # Hardened pipe views
 # ----------------------------------------------------------------------------
-# The abstract comes from the pipe's floorplan. The timing views are written
-# from its placed database, one session a corner, because a session with
+# The abstract and the timing views are written from the pipe's placed
+# database, the timing views one session a corner, because a session with
 # several corners gives every view the slow clock-to-output.
 PIPE_VIEWS    := $(PIPE_DIR)/views
 PIPE_LEF      := $(PIPE_VIEWS)/zt_pipe.lef
@@ -29,26 +29,35 @@ PIPE_LIBS     := $(PIPE_VIEWS)/zt_pipe_slow.lib $(PIPE_VIEWS)/zt_pipe_typical.li
                  $(PIPE_VIEWS)/zt_pipe_fast.lib
 
 .PHONY: pipe-views
-pipe-views: $(PIPE_LIBS)
+pipe-views: $(PIPE_LEF) $(PIPE_LIBS)
 
-$(PIPE_DIR)/views.sum: $(KIT_TCL) FORCE
-	$(call content_sum,flow/zt_pipe/views.tcl $(PIPE_SDC) $(KIT_TCL),"$(PIPE_VT)" "$(PNR_VERSION)")
+$(PIPE_DIR)/views.sum: $(KIT_TCL) $(PIPE_LAYOUT)/3_3_place.odb FORCE
+	$(call content_sum,flow/zt_pipe/views.tcl $(PIPE_SDC) $(KIT_TCL) $(PIPE_LAYOUT)/3_3_place.odb,"$(PIPE_VT)" "$(PNR_VERSION)")
+
+$(PIPE_DIR)/abstract.sum: $(KIT_TCL) $(PIPE_LAYOUT)/3_3_place.odb FORCE
+	$(call content_sum,flow/zt_pipe/abstract.tcl $(KIT_TCL) $(PIPE_LAYOUT)/3_3_place.odb,"$(PNR_VERSION)")
+
+$(PIPE_LEF): $(PIPE_DIR)/abstract.sum
+	@mkdir -p $(PIPE_VIEWS) $(PIPE_LOGS)
+	@echo "pipe: $(notdir $@)"
+	@env $(PIPE_ENV) STAGE_IN=$(PIPE_LAYOUT)/3_3_place.odb VIEW_LEF=$@ \
+	    $(call run_pnr,flow/zt_pipe/abstract.tcl,$(PIPE_LOGS)/abstract.log)
 
 $(PIPE_VIEWS)/zt_pipe_slow.lib:    VIEW_CORNER := SS
 $(PIPE_VIEWS)/zt_pipe_typical.lib: VIEW_CORNER := TT
 $(PIPE_VIEWS)/zt_pipe_fast.lib:    VIEW_CORNER := FF
 
-$(PIPE_LIBS): $(PIPE_LAYOUT)/3_3_place.odb $(PIPE_DIR)/views.sum
+$(PIPE_LIBS): $(PIPE_DIR)/views.sum
 	@mkdir -p $(PIPE_VIEWS) $(PIPE_LOGS)
 	@echo "pipe: $(notdir $@)"
-	@env $(PIPE_ENV) STAGE_IN=$< VIEW_CORNER=$(VIEW_CORNER) VIEW_LIB=$@ \
+	@env $(PIPE_ENV) STAGE_IN=$(PIPE_LAYOUT)/3_3_place.odb VIEW_CORNER=$(VIEW_CORNER) VIEW_LIB=$@ \
 	    $(call run_pnr,flow/zt_pipe/views.tcl,$(PIPE_LOGS)/views_$(VIEW_CORNER).log)
 
 # ----------------------------------------------------------------------------
 # Top level
 # ----------------------------------------------------------------------------
 SLICE_ENV = KIT_TCL=$(KIT_TCL) THREADS=$(THREADS) SLICE_VT="$(SLICE_VT)" \
-    SLICE_SDC=$(SLICE_SDC) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_REGS=$(SLICE_REGS) \
+    SLICE_SDC=$(SLICE_SDC) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_REGS="$(SLICE_REGS)" \
     PIPE_LEF=$(PIPE_LEF) PIPE_LIB=$(PIPE_LIB_SLOW) REPORT_DIR=$(SLICE_REPORTS)
 
 .PHONY: synth-slice floorplan-slice place-slice

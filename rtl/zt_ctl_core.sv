@@ -12,8 +12,7 @@ module zt_ctl_core (
   input  logic         early_enable_set,
   input  logic [31:0]  program_base,
 
-  output logic         core_live,
-  output logic         qin_open,
+  output logic         flush_open,
   output logic         early_enable,
   output logic         flush_req,
   input  logic [3:0]   flush_ack,
@@ -43,19 +42,14 @@ module zt_ctl_core (
 );
 
   // ==========================================================================
-  // Reset release
+  // Core reset
   // ==========================================================================
-  // Ready outputs stay low for two cycles after the core reset ends.
-  logic live_first;
+  // The block stands at the far end of the outline from the hub's reset
+  // register, so it takes its own copy, as each pipe does.
+  logic reset_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      live_first <= 1'b0;
-      core_live <= 1'b0;
-    end else begin
-      live_first <= 1'b1;
-      core_live <= live_first;
-    end
+    reset_n <= rst_n;
   end
 
   // ==========================================================================
@@ -70,7 +64,7 @@ module zt_ctl_core (
   logic clear_pulse;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       flush_toggle_q <= flush_toggle;
       clear_toggle_q <= clear_toggle;
       flush_toggle_seen <= flush_toggle;
@@ -102,59 +96,89 @@ module zt_ctl_core (
   } flush_state_t;
 
   flush_state_t flush_state;
-  logic [3:0]   flush_ack_q;
+  logic [3:0]   flush_ack_q [3];
+  logic         order_empty_q;
+  logic         rob_empty_q;
+  logic         l2_idle_q;
+  logic [1:0]   quads_q;
+  logic [1:0]   delivered_q;
   logic [11:0]  outstanding;
+  logic [2:0]   drain_wait;
   logic         drained;
   logic         flush_busy_next;
 
+  // Hub status arrives through a register at each end of the outline, two
+  // cycles late. The acknowledgements are delayed one cycle more, so that
+  // l2_idle is always newer than the flush_ack that it is paired with.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush_ack_q <= '0;
+    if (!reset_n) begin
+      flush_ack_q[0] <= '0;
+      flush_ack_q[1] <= '0;
+      flush_ack_q[2] <= '0;
+      quads_q <= '0;
+      delivered_q <= '0;
     end else begin
-      flush_ack_q <= flush_ack;
+      flush_ack_q[0] <= flush_ack;
+      flush_ack_q[1] <= flush_ack_q[0];
+      flush_ack_q[2] <= flush_ack_q[1];
+      quads_q <= quads_accepted;
+      delivered_q <= records_delivered;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    order_empty_q <= order_empty;
+    rob_empty_q <= rob_empty;
+    l2_idle_q <= l2_idle;
   end
 
   // Every accepted quad has left on cb_ once the count is back at zero. The
   // slice holds far fewer than 4096 quads.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + 12'(quads_accepted[0]) + 12'(quads_accepted[1])
-                   - 12'(records_delivered[0]) - 12'(records_delivered[1]);
+      outstanding <= outstanding + 12'(quads_q[0]) + 12'(quads_q[1])
+                   - 12'(delivered_q[0]) - 12'(delivered_q[1]);
     end
   end
 
-  assign drained = order_empty & rob_empty & (outstanding == 12'd0);
+  assign drained = order_empty_q & rob_empty_q & (outstanding == 12'd0);
 
+  // The hub can take quads for three cycles after the command while the
+  // close travels to it, and drained shows them two cycles after that, so
+  // the drain check waits four cycles.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       flush_state <= FLUSH_IDLE;
       flush_req <= 1'b0;
+      drain_wait <= '0;
       active_base <= program_base;
     end else begin
       case (flush_state)
         FLUSH_IDLE: begin
           if (flush_pulse) begin
             flush_state <= FLUSH_DRAIN;
+            drain_wait <= 3'd4;
           end
         end
         FLUSH_DRAIN: begin
-          if (drained) begin
+          if (drain_wait != 3'd0) begin
+            drain_wait <= drain_wait - 3'd1;
+          end else if (drained) begin
             flush_state <= FLUSH_PIPES;
             flush_req <= 1'b1;
           end
         end
         FLUSH_PIPES: begin
-          if ((&flush_ack_q) && l2_idle) begin
+          if ((&flush_ack_q[2]) && l2_idle_q) begin
             flush_state <= FLUSH_RELEASE;
             flush_req <= 1'b0;
             active_base <= program_base;
           end
         end
         default: begin
-          if (flush_ack_q == 4'd0) begin
+          if (flush_ack_q[2] == 4'd0) begin
             flush_state <= FLUSH_IDLE;
           end
         end
@@ -162,16 +186,20 @@ module zt_ctl_core (
     end
   end
 
-  // A command during a flush is merged into the flush in progress.
+  // A command during a flush is merged into the flush in progress. The hub
+  // gates the registered flush_open with its own core_live.
   assign flush_busy = flush_state != FLUSH_IDLE;
-  assign flush_busy_next = flush_busy ? ~((flush_state == FLUSH_RELEASE) && (flush_ack_q == 4'd0)) : flush_pulse;
-  assign qin_open = core_live & ~flush_busy_next;
+  assign flush_busy_next = flush_busy ? ~((flush_state == FLUSH_RELEASE) && (flush_ack_q[2] == 4'd0)) : flush_pulse;
+
+  always_ff @(posedge clk) begin
+    flush_open <= ~flush_busy_next;
+  end
 
   // ==========================================================================
   // Counters
   // ==========================================================================
-  // Events are registered first, so a count trails its event by one cycle.
-  logic [1:0] quads_q;
+  // Events arrive through a register at each end of the outline, so a count
+  // trails its event by two cycles.
   logic [1:0] rejects_q;
   logic [1:0] reorders_q;
   logic       return_dropped_q;
@@ -181,8 +209,7 @@ module zt_ctl_core (
   logic       clear_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      quads_q <= '0;
+    if (!reset_n) begin
       rejects_q <= '0;
       reorders_q <= '0;
       return_dropped_q <= 1'b0;
@@ -191,7 +218,6 @@ module zt_ctl_core (
       writeback_requested_q <= 1'b0;
       clear_q <= 1'b0;
     end else begin
-      quads_q <= quads_accepted;
       rejects_q <= rejects_taken;
       reorders_q <= reorders_taken;
       return_dropped_q <= return_dropped;
@@ -222,7 +248,7 @@ module zt_ctl_core (
       logic [23:0] high_next;
       low_sum = {1'b0, count[index][7:0]} + {7'd0, increment[index]};
       high_next = count[index][31:8] + 24'd1;
-      if (!rst_n) begin
+      if (!reset_n) begin
         count[index] <= '0;
       end else if (clear_q) begin
         count[index] <= {30'd0, increment[index]};
@@ -247,8 +273,8 @@ module zt_ctl_core (
   // ==========================================================================
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(outstanding == 12'd0 && (records_delivered != 2'd0)))
+    if (reset_n) begin
+      assert (!(outstanding == 12'd0 && (delivered_q != 2'd0)))
         else $error("more pass masks delivered than quads accepted");
     end
   end

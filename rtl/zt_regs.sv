@@ -5,7 +5,6 @@
 module zt_regs (
   input  logic        ctl_clk,
   input  logic        ctl_rst_n,
-  input  logic        rst_n,
 
   input  logic        axi_awvalid,
   // verilator lint_off UNUSEDSIGNAL
@@ -78,12 +77,13 @@ module zt_regs (
     ctl_in_reset <= ~ctl_rst_n;
   end
 
-  // The ready outputs are registered on ctl_clk. They take rst_n from its
-  // pin, because a control edge may fall on the first core edge of a core
-  // reset, and rise once the core has been out of reset for two cycles.
+  // The ready outputs are registered on ctl_clk. core_live comes from a
+  // register beside the rst_n pin that falls at the core edge which first
+  // samples rst_n low, because a control edge may fall on the next core edge.
+  // It rises with the hub's own core_live.
   logic accept_open;
 
-  assign accept_open = core_live & rst_n;
+  assign accept_open = core_live;
 
   // ==========================================================================
   // Write channels

@@ -101,14 +101,40 @@ module zt_slice (
   logic [3:0]   flush_ack;
 
   // ==========================================================================
-  // Core reset register
+  // Core reset registers
   // ==========================================================================
-  // rst_n is registered once beside its pin. The hub takes it from here, and
-  // each pipe registers it once more at its input.
+  // rst_n is registered once beside its pin at the hub, and each pipe and the
+  // register block register it once more at their inputs. The copy that
+  // crosses the outline has a register of its own, so its long wires do not
+  // start behind the buffer tree of the hub's own reset. Ready outputs stay
+  // low for two cycles after the reset ends.
   logic hub_rst_n;
+  logic crossing_rst_n;
+  logic live_first;
+  logic core_live;
+  logic core_open;
 
   always_ff @(posedge clk) begin
     hub_rst_n <= rst_n;
+    crossing_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hub_rst_n) begin
+      live_first <= 1'b0;
+      core_live <= 1'b0;
+    end else begin
+      live_first <= 1'b1;
+      core_live <= live_first;
+    end
+  end
+
+  // The AXI ready outputs must be low from the first control edge at or after
+  // the core edge that follows the one which first samples rst_n low, so
+  // their gate takes rst_n from the pin here and not from hub_rst_n. It rises
+  // with core_live.
+  always_ff @(posedge clk) begin
+    core_open <= rst_n & hub_rst_n & live_first;
   end
 
   // ==========================================================================
@@ -116,7 +142,7 @@ module zt_slice (
   // ==========================================================================
   zt_pipe u_pipe0 (
     .clk          (clk),
-    .rst_n        (hub_rst_n),
+    .rst_n        (crossing_rst_n),
     .scan_en      (scan_en),
     .scan_in      (scan_in[3:0]),
     .scan_out     (scan_out[3:0]),
@@ -155,7 +181,7 @@ module zt_slice (
 
   zt_pipe u_pipe1 (
     .clk          (clk),
-    .rst_n        (hub_rst_n),
+    .rst_n        (crossing_rst_n),
     .scan_en      (scan_en),
     .scan_in      (scan_in[7:4]),
     .scan_out     (scan_out[7:4]),
@@ -194,7 +220,7 @@ module zt_slice (
 
   zt_pipe u_pipe2 (
     .clk          (clk),
-    .rst_n        (hub_rst_n),
+    .rst_n        (crossing_rst_n),
     .scan_en      (scan_en),
     .scan_in      (scan_in[11:8]),
     .scan_out     (scan_out[11:8]),
@@ -233,7 +259,7 @@ module zt_slice (
 
   zt_pipe u_pipe3 (
     .clk          (clk),
-    .rst_n        (hub_rst_n),
+    .rst_n        (crossing_rst_n),
     .scan_en      (scan_en),
     .scan_in      (scan_in[15:12]),
     .scan_out     (scan_out[15:12]),
@@ -287,9 +313,11 @@ module zt_slice (
   // ==========================================================================
   // Hub
   // ==========================================================================
-  logic        core_live;
   logic        qin_open;
+  logic        flush_open;
+  logic        flush_open_hub;
   logic [31:0] active_base;
+  logic [31:0] active_base_hub;
   logic [31:0] program_base;
   logic        ctl_in_reset;
   logic        flush_toggle;
@@ -337,6 +365,56 @@ module zt_slice (
   logic [31:0] count_l2_drops;
   logic [31:0] count_fills;
   logic [31:0] count_writebacks;
+
+  // ==========================================================================
+  // Crossings between the hub and the register block
+  // ==========================================================================
+  // The register block stands at the west end of the south strip, so every
+  // signal between it and the hub has a register at the hub end here and one
+  // at the block's end in zt_ctl_core.
+  logic [1:0]  ctl_quads_accepted;
+  logic [1:0]  ctl_records_delivered;
+  logic [1:0]  ctl_rejects_taken;
+  logic [1:0]  ctl_reorders_taken;
+  logic        ctl_return_dropped;
+  logic        ctl_response_dropped;
+  logic        ctl_fill_requested;
+  logic        ctl_writeback_requested;
+  logic        ctl_order_empty;
+  logic        ctl_rob_empty;
+  logic        ctl_l2_idle;
+
+  always_ff @(posedge clk) begin
+    if (!hub_rst_n) begin
+      ctl_quads_accepted <= '0;
+      ctl_records_delivered <= '0;
+      ctl_rejects_taken <= '0;
+      ctl_reorders_taken <= '0;
+      ctl_return_dropped <= 1'b0;
+      ctl_response_dropped <= 1'b0;
+      ctl_fill_requested <= 1'b0;
+      ctl_writeback_requested <= 1'b0;
+    end else begin
+      ctl_quads_accepted <= quads_accepted;
+      ctl_records_delivered <= records_delivered;
+      ctl_rejects_taken <= rejects_taken;
+      ctl_reorders_taken <= reorders_taken;
+      ctl_return_dropped <= return_dropped;
+      ctl_response_dropped <= response_dropped;
+      ctl_fill_requested <= fill_requested;
+      ctl_writeback_requested <= writeback_requested;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ctl_order_empty <= order_empty;
+    ctl_rob_empty <= rob_empty;
+    ctl_l2_idle <= l2_idle;
+    flush_open_hub <= flush_open;
+    active_base_hub <= active_base;
+  end
+
+  assign qin_open = core_live & flush_open_hub;
 
   zt_dist u_dist (
     .clk                 (clk),
@@ -444,7 +522,7 @@ module zt_slice (
     .rst_n               (hub_rst_n),
     .scan_en             (scan_en),
     .core_live           (core_live),
-    .active_base         (active_base),
+    .active_base         (active_base_hub),
     .l2q_valid           (l2q_valid),
     .l2q_write           (l2q_write),
     .l2q_tile            (l2q_tile),
@@ -471,29 +549,28 @@ module zt_slice (
 
   zt_ctl_core u_ctl_core (
     .clk                 (clk),
-    .rst_n               (hub_rst_n),
+    .rst_n               (crossing_rst_n),
     .ctl_in_reset        (ctl_in_reset),
     .flush_toggle        (flush_toggle),
     .clear_toggle        (clear_toggle),
     .early_enable_set    (early_enable_set),
     .program_base        (program_base),
-    .core_live           (core_live),
-    .qin_open            (qin_open),
+    .flush_open          (flush_open),
     .early_enable        (early_enable),
     .flush_req           (flush_req),
     .flush_ack           (flush_ack),
     .active_base         (active_base),
-    .quads_accepted      (quads_accepted),
-    .records_delivered   (records_delivered),
-    .rejects_taken       (rejects_taken),
-    .reorders_taken      (reorders_taken),
-    .return_dropped      (return_dropped),
-    .response_dropped    (response_dropped),
-    .fill_requested      (fill_requested),
-    .writeback_requested (writeback_requested),
-    .order_empty         (order_empty),
-    .rob_empty           (rob_empty),
-    .l2_idle             (l2_idle),
+    .quads_accepted      (ctl_quads_accepted),
+    .records_delivered   (ctl_records_delivered),
+    .rejects_taken       (ctl_rejects_taken),
+    .reorders_taken      (ctl_reorders_taken),
+    .return_dropped      (ctl_return_dropped),
+    .response_dropped    (ctl_response_dropped),
+    .fill_requested      (ctl_fill_requested),
+    .writeback_requested (ctl_writeback_requested),
+    .order_empty         (ctl_order_empty),
+    .rob_empty           (ctl_rob_empty),
+    .l2_idle             (ctl_l2_idle),
     .flush_busy          (flush_busy),
     .flush_toggle_seen   (flush_toggle_seen),
     .count_quads         (count_quads),
@@ -508,7 +585,6 @@ module zt_slice (
   zt_regs u_regs (
     .ctl_clk            (ctl_clk),
     .ctl_rst_n          (ctl_rst_n),
-    .rst_n              (rst_n),
     .axi_awvalid        (axi_awvalid),
     .axi_awaddr         (axi_awaddr),
     .axi_awready        (axi_awready),
@@ -526,7 +602,7 @@ module zt_slice (
     .axi_rdata          (axi_rdata),
     .axi_rresp          (axi_rresp),
     .axi_rready         (axi_rready),
-    .core_live          (core_live),
+    .core_live          (core_open),
     .flush_busy         (flush_busy),
     .flush_toggle_seen  (flush_toggle_seen),
     .active_base        (active_base),

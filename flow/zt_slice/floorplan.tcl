@@ -76,10 +76,17 @@ foreach name $rob_macros {
 
 # Standard cells. Synthesis keeps the unit's name on registers and macros
 # only, so the units are anchored by their registers, and the logic between
-# them follows in placement. The register block is kept apart.
-set regs_pattern "$::env(SLICE_REGS)\[./\]*"
+# them follows in placement. The register block, which holds the register
+# file and the core-side counters and flush sequencer, is kept apart. The
+# top's own registers (core reset and the register block crossings) are
+# found as sequential cells outside every unit.
+set regs_patterns {}
+foreach unit $::env(SLICE_REGS) {
+    lappend regs_patterns "$unit\[./\]*"
+}
 set regs_cells {}
 set unit_cells {}
+set top_registers {}
 set regs_area  0.0
 set logic_area 0.0
 foreach inst [$block getInsts] {
@@ -87,13 +94,21 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} continue
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     set name [$inst getName]
-    if {[string match $regs_pattern $name]} {
+    set in_regs 0
+    foreach pattern $regs_patterns {
+        if {[string match $pattern $name]} {
+            set in_regs 1
+        }
+    }
+    if {$in_regs} {
         lappend regs_cells $inst
         set regs_area [expr {$regs_area + $area}]
     } else {
         set logic_area [expr {$logic_area + $area}]
         if {[regexp {^u_[^./]+[./]} $name]} {
             lappend unit_cells $inst
+        } elseif {[$master isSequential]} {
+            lappend top_registers $inst
         }
     }
 }
@@ -136,11 +151,20 @@ foreach inst $unit_cells {
         lappend anchors $inst
     }
 }
-puts "floorplan: [llength $anchors] hub anchors, $bus_registers bus registers left free"
+# The top's registers stand beside the rst_n pin and the hub's ends of the
+# crossings, whether or not they drive a pipe.
+lappend anchors {*}$top_registers
+puts "floorplan: [llength $anchors] hub anchors ([llength $top_registers] top registers), $bus_registers bus registers left free"
 
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
+# Outline with the 16-tile pipe, whose view is 147.366 x 92.88 um:
+#   pipes and channels  4 x 147.366 + 3 x 11.994 = 625.45 um
+#   height              19.968 south + 92.88 pipe + 30.252 north = 143.10 um
+#   hub                 16.72 ROB column + 2.0 halo + 3,852 um2 of top logic
+#                       at half density over 143.10 um = 72.61 um
+#   die                 698.06 x 143.10 um, aspect ratio 4.88
 # The strips carry the long buses, about 820 wires in the north and 600 in
 # the south, on the horizontal layers M4 and M6 at 36 tracks per um. At 30
 # and 20 um they fill about 75% and 82% of those tracks.
@@ -158,8 +182,8 @@ set die_height  [expr {ceil(($south_strip + $pipe_height + $north_target) / $row
 set north_strip [expr {$die_height - $south_strip - $pipe_height}]
 
 # The hub is sized to hold the top's logic at half density beside the ROB
-# column, and the register region its own, which leaves room for the clock
-# tree, repair and scan.
+# column, which leaves room for the clock tree, repair and scan. The register
+# block's cells are left out, because they stand at the west end.
 set density     0.5
 set hub_logic   [expr {$logic_area / $density / $die_height}]
 set hub_width   [expr {ceil(($column_width + $halo + $hub_logic) / $site_width) * $site_width}]
@@ -279,9 +303,18 @@ proc port_names {patterns} {
 
 set_io_pin_constraint -pin_names [port_names {qin_* ntc_* xdr_*}] -region top:$hub_x-$die_width
 set_io_pin_constraint -pin_names [port_names l2_*] -region bottom:$hub_x-$die_width
-set_io_pin_constraint -pin_names [port_names cb_*] -region right:$cb_low-$die_height
+set_io_pin_constraint -pin_names [port_names {cb_* rst_n}] -region right:$cb_low-$die_height
 set_io_pin_constraint -pin_names [port_names {axi_* ctl_clk ctl_rst_n}] -region left:0-$south_strip
-set_io_pin_constraint -pin_names [port_names {clk rst_n scan_*}] -region left:$pipes_top-$die_height
+set_io_pin_constraint -pin_names [port_names scan_*] -region left:$pipes_top-$die_height
+
+# rst_n enters beside its two registers in the hub. One resets the hub's own
+# units nearby, and the other drives the pipes and the register block, which
+# its copy reaches in one cycle like any bus.
+# clk enters at the middle of the north edge, so the trunk runs at most half
+# the length to either end and the insertion delay that OCV scales stays
+# short. ctl_clk enters beside the register block, its only sinks.
+set clock_x [expr {round($die_width / 2.0 / $x_grid) * $x_grid}]
+set_io_pin_constraint -pin_names clk -region top:[expr {$clock_x - 2.0}]-[expr {$clock_x + 2.0}]
 place_pins -hor_layers M4 -ver_layers M5
 
 # ----------------------------------------------------------------------------

@@ -56,6 +56,15 @@ strip_paths $strips "Commit bus, hub to every pipe"    -to   [get_pins u_pipe*/c
 strip_paths $strips "Reorder bus, pipes to hub"        -from [get_pins u_pipe*/rob_data*]
 strip_paths $strips "Fill broadcast, hub to every pipe" -to  [get_pins u_pipe*/fill_data*]
 strip_paths $strips "Write-back bus, pipes to hub"     -from [get_pins u_pipe*/wb_data*]
+strip_paths $strips "Core reset, hub to pipes"         -to   [get_pins u_pipe*/rst_n]
+strip_paths $strips "Core reset, hub to register block" -from [get_cells crossing_rst_n*] -to [get_cells u_ctl_core.*]
+strip_paths $strips "Core reset, hub's own units"      -from [get_cells hub_rst_n*]
+strip_paths $strips "Hub to register block"            -from [get_cells {ctl_* core_open*}]
+strip_paths $strips "Register block to hub"            -from [get_cells u_ctl_core.*] -to [get_cells {flush_open_hub* active_base_hub*}]
+strip_paths $strips "Register block to pipes"          -to   [get_pins {u_pipe*/early_enable u_pipe*/flush_req}]
+strip_paths $strips "Pipes to register block"          -from [get_pins u_pipe*/flush_ack]
+strip_paths $strips "Hub logic"                        -from [get_cells {u_dist.* u_rob.* u_notice.* u_cb_merge.* u_l2_arb.*}] \
+    -to [get_cells {u_dist.* u_rob.* u_notice.* u_cb_merge.* u_l2_arb.*}]
 
 # ----------------------------------------------------------------------------
 # Hub utilization

@@ -1,0 +1,27 @@
+===============
+Palermo-ZT runs
+===============
+
+1 Table of runs
+===============
+
+Each run below decided something. Slack is at the slow corner (SS, 0.63 V,
+100 C) with 5% derates and 30 ps of setup uncertainty. Placement runs use
+ideal clocks and placement parasitics, and the SRAM timing rests on the
+kit's typical-only views, so their slack is an estimate. A dash marks a
+figure that the stage does not give.
+
+The runs are listed below in the order they were made.
+
+===  =======================  =======  ================  =========  ===========  ========  ========  =====  ====================
+No.  Record                   Commit   Stage reached     WNS (ps)   TNS (ps)     Hold      Overflow  DRC    Area
+===  =======================  =======  ================  =========  ===========  ========  ========  =====  ====================
+1    Trial synthesis and      ff31fd3  pipe placement    +27.7      0            --        --        --     die 193.81 x 97.20
+     sizing                            (32 tiles)                                                           um, 58.7% used
+2    Trial synthesis and      ff31fd3  pipe synthesis    0          --           --        --        --     29,380 cells
+     sizing                            (16 tiles)
+3    Outline trial of the     ff31fd3  slice placement   -767.7     -510,163     --        --        --     die 1009.96 x
+     slice                             (32-tile pipe)                                                       140.40 um
+4    Pipe placement at 16     51883ef  pipe placement    +45.7      0            +23.1     --        --     die 147.37 x 92.88
+     tiles                                                                                                  um, 59.4% used
+===  =======================  =======  ================  =========  ===========  ========  ========  =====  ====================
