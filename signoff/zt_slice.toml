@@ -45,3 +45,30 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# Port budgets that the specification leaves to the implementation
+# rst_n ends in the hub's reset registers beside its pin, and the scan pins
+# of each chain sit beside the partition that holds it, so these ports keep
+# 900 ps of the cycle inside the slice.
+[[timing.port]]
+name      = ["rst_n", "scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.1]
+
+# The control reset is an AXI-side input and takes the AXI budget.
+[[timing.port]]
+name      = ["ctl_rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 1.0]
+
+# Shift: every port takes 4 ns of the 10 ns shift period outside the slice.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
