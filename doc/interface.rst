@@ -16,13 +16,13 @@ The ports of ``zt_slice`` are listed below.
 ========================  ====  ===  =====  ==================================================
 Port                      Bits  Dir  Edge   Function
 ========================  ====  ===  =====  ==================================================
-``clk``                   1     in   west   core clock, 1000 ps
+``clk``                   1     in   north  core clock, 1000 ps, middle of the edge
 ``ctl_clk``               1     in   west   control clock, ``clk`` divided by 2
-``rst_n``                 1     in   west   core reset, active low
+``rst_n``                 1     in   east   core reset, active low
 ``ctl_rst_n``             1     in   west   control reset, active low
-``scan_en``               1     in   west   scan shift enable
-``scan_in``               20    in   west   scan chain inputs
-``scan_out``              20    out  west   scan chain outputs
+``scan_en``               1     in   south  scan shift enable
+``scan_in``               20    in   south  scan chain inputs
+``scan_out``              20    out  south  scan chain outputs
 ``qin_valid``             2     in   north  quad valid, one bit per lane
 ``qin_quad``              384   in   north  lane 0 in [191:0], lane 1 in [383:192]
 ``qin_ready``             1     out  north  both lanes are taken

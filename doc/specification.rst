@@ -117,9 +117,11 @@ register onto one 384-bit distribution bus that reaches every pipe, with a pair
 of valid bits for each pipe. The distributor also writes the pipe number of
 every accepted quad, in acceptance order, into the order FIFO.
 
-Each pipe has an input FIFO of 8 quads with credit flow control. The hub
-accepts from ``qin_`` only while every pipe can take two more quads, counting
-the quads already in the hub register.
+Each pipe has an input FIFO of 8 quads with credit flow control. The ready
+condition is formed from registered credit counts only: quads accepted in the
+current cycle are charged against every pipe, so ``qin_ready`` stays high
+while every pipe holds at least three credits after one acceptance and four
+after two. The tile address therefore never reaches ``qin_ready``.
 
 3.2 Pipe stages
 ---------------
@@ -180,6 +182,11 @@ It allocates an entry only for a reorder decision. The reorder tag is the
 12-bit allocation sequence number, and its low 8 bits are the entry. Every
 entry older than an undecided quad therefore already has its notice out, so
 the head entry can always commit.
+
+Allocations and return updates reach the entry state one cycle after the
+decision, through registers that hold the decoded entry select. The head entry
+and the one behind it are looked up a cycle ahead, so the commit only chooses
+between two registered candidates.
 
 An allocated entry of a pipe is filled by the next transfer of that pipe on the
 shared reorder bus. Grants are given in allocation order. The reorder quad

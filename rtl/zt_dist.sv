@@ -103,17 +103,17 @@ module zt_dist (
   // ==========================================================================
   // Pipe credits
   // ==========================================================================
-  // The counters take the quads of the hub register, so the late pipe
-  // selects at the port only pick among compares formed from flops.
+  // The counters take the quads of the hub register, a cycle after their
+  // acceptance. The quads accepted in this cycle are charged to every pipe,
+  // so the tile address at the port never reaches qin_ready.
   logic [3:0] credit_return_q;
   logic [3:0] credit [4];
   logic [3:0] credit_base [4];
   logic [3:0] short_of_two;
   logic [3:0] short_of_three;
   logic [3:0] short_of_four;
-  logic       taken_first_short;
-  logic       taken_second_short;
-  logic       taken_both_short;
+  logic       taken_one_short;
+  logic       taken_two_short;
   logic       credits_ok;
 
   always_ff @(posedge clk) begin
@@ -138,10 +138,9 @@ module zt_dist (
   end
 
   // Every pipe must keep two credits after the quads taken now.
-  assign taken_first_short = accept[0] & short_of_three[lane_pipe[0]];
-  assign taken_second_short = accept[1] & short_of_three[lane_pipe[1]];
-  assign taken_both_short = accept[0] & accept[1] & (lane_pipe[0] == lane_pipe[1]) & short_of_four[lane_pipe[0]];
-  assign credits_ok = ~(|short_of_two) & ~taken_first_short & ~taken_second_short & ~taken_both_short;
+  assign taken_one_short = accept_any & (|short_of_three);
+  assign taken_two_short = accept[0] & accept[1] & (|short_of_four);
+  assign credits_ok = ~(|short_of_two) & ~taken_one_short & ~taken_two_short;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -114,21 +114,34 @@ module zt_l2_arb (
   end
 
   // A write-back takes the stream at once. A fill waits for an empty output
-  // register, which keeps l2_req_ready off the address adder.
+  // register, which keeps l2_req_ready off the address adder, and for the
+  // fill granted in the cycle before, which loads that register next.
+  logic       address_fill;
+  logic       address_write;
+  logic [1:0] address_pipe;
+
   assign winner_write = request_write[winner];
   assign grant_write = winner_found & winner_write & core_live;
-  assign grant_fill = winner_found & ~winner_write & ~l2_req_valid & core_live;
+  assign grant_fill = winner_found & ~winner_write & ~l2_req_valid & ~address_fill & core_live;
 
-  // Each pipe's tile address is added to the base beside the arbitration.
-  logic [31:0] request_base [4];
-
-  always_comb begin
-    for (int pipe = 0; pipe < 4; pipe++) begin
-      request_base[pipe] = active_base + {2'b00, request_tile[pipe]};
+  // The address of a grant is formed in the cycle after it, from the
+  // registered winner. The granted pipe's request stays in its input
+  // register until its l2q_grant has gone round, which takes longer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_fill <= 1'b0;
+      address_write <= 1'b0;
+    end else begin
+      address_fill <= grant_fill;
+      address_write <= grant_write;
     end
   end
 
-  assign tile_base = request_base[winner];
+  always_ff @(posedge clk) begin
+    address_pipe <= winner;
+  end
+
+  assign tile_base = active_base + {2'b00, request_tile[address_pipe]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -247,7 +260,7 @@ module zt_l2_arb (
   end
 
   always_ff @(posedge clk) begin
-    if (grant_write) begin
+    if (address_write) begin
       stream_base <= tile_base;
     end
   end
@@ -268,7 +281,7 @@ module zt_l2_arb (
       l2_req_valid <= 1'b1;
       l2_req_write <= 1'b1;
       output_is_fill <= 1'b0;
-    end else if (grant_fill) begin
+    end else if (address_fill) begin
       l2_req_valid <= 1'b1;
       l2_req_write <= 1'b0;
       output_is_fill <= 1'b1;
@@ -284,7 +297,7 @@ module zt_l2_arb (
 
   zt_clock_gate u_address_gate (
     .clk     (clk),
-    .en      (beat_load | grant_fill),
+    .en      (beat_load | address_fill),
     .scan_en (scan_en),
     .gclk    (address_clk)
   );
@@ -298,8 +311,8 @@ module zt_l2_arb (
   end
 
   always_ff @(posedge clk) begin
-    if (grant_fill) begin
-      output_pipe <= winner;
+    if (address_fill) begin
+      output_pipe <= address_pipe;
     end
   end
 
@@ -434,8 +447,8 @@ module zt_l2_arb (
       if (beat_last) begin
         fill_read <= fill_read + 1'b1;
       end
-      // A granted fill waits in the output register before it counts, so
-      // the room flag keeps one entry for it.
+      // A granted fill waits for its address and in the output register
+      // before it counts, so the room flag keeps one entry for it.
       case ({fill_sent, beat_last})
         2'b10: begin
           fill_count <= fill_count_plus;
@@ -458,7 +471,8 @@ module zt_l2_arb (
   // ==========================================================================
   // Idle
   // ==========================================================================
-  assign l2_idle = ~streaming & ~l2_req_valid & (wb_count == 3'd0) & ~fill_pending & ~response_full;
+  assign l2_idle = ~streaming & ~address_fill & ~l2_req_valid & (wb_count == 3'd0) & ~fill_pending
+                 & ~response_full;
 
   // ==========================================================================
   // Checks
@@ -472,6 +486,8 @@ module zt_l2_arb (
         else $error("write-back beat outside a granted write-back");
       assert (slots_reserved <= 3'(WB_SLOTS))
         else $error("write-back credits above the buffer size");
+      assert (!(address_fill && (l2_req_valid || beat_load)))
+        else $error("fill address loaded over a request in the output register");
       assert (fill_count <= (FILL_BITS+1)'(FILL_DEPTH))
         else $error("outstanding fill FIFO overflow");
       for (int pipe = 0; pipe < 4; pipe++) begin

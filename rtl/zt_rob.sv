@@ -337,8 +337,61 @@ module zt_rob #(
     parity_row[1] = alloc_index[7:1];
   end
 
+  // The allocations are written to the entries one cycle after the decision,
+  // from a register that holds each entry's select already decoded, because
+  // the 256 entry enables do not fit behind the decision. A grant in the next
+  // cycle takes its entry from the register, and the head lookup counts only
+  // written entries.
+  logic [ENTRIES-1:0] store_select;
+  logic [1:0] store_write;
+  logic [6:0] store_row [2];
+  logic [1:0] store_pipe [2];
+  logic [1:0] store_export;
+  logic [3:0] store_mask [2];
+  logic [1:0] store_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_select <= '0;
+      store_write <= '0;
+      store_count <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        store_select[entry] <= parity_write[entry % 2] & (parity_row[entry % 2] == 7'(entry / 2));
+      end
+      store_write <= parity_write;
+      store_count <= {alloc_two, alloc_one & ~alloc_two};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_row <= parity_row;
+    store_pipe <= parity_pipe;
+    store_export <= parity_export;
+    store_mask <= parity_mask;
+  end
+
   // The live mask is applied once, to the mask read at the return's entry.
+  // An accepted return marks its entry one cycle later, from a register, so
+  // that the 256 entry enables do not follow the tag check.
+  logic       mark_valid;
+  logic [7:0] mark_entry;
+  logic [3:0] mark_mask;
+
   assign return_mask = entry_mask[return_entry] & return_live;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_valid <= 1'b0;
+    end else begin
+      mark_valid <= return_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark_entry <= return_entry;
+    mark_mask <= return_mask;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -346,14 +399,14 @@ module zt_rob #(
       return_pending <= '0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (parity_write[entry % 2] && parity_row[entry % 2] == 7'(entry / 2)) begin
+        if (store_select[entry]) begin
           bus_pending[entry] <= 1'b1;
-          return_pending[entry] <= parity_export[entry % 2];
+          return_pending[entry] <= store_export[entry % 2];
         end else begin
           if (bus_write && bus_entry == entry[7:0]) begin
             bus_pending[entry] <= 1'b0;
           end
-          if (return_accept && return_entry == entry[7:0]) begin
+          if (mark_valid && mark_entry == entry[7:0]) begin
             return_pending[entry] <= 1'b0;
           end
         end
@@ -363,16 +416,16 @@ module zt_rob #(
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (parity_write[entry % 2] && parity_row[entry % 2] == 7'(entry / 2)) begin
-        entry_pipe[entry] <= parity_pipe[entry % 2];
-        entry_we[entry] <= parity_export[entry % 2];
-        entry_mask[entry] <= parity_mask[entry % 2];
+      if (store_select[entry]) begin
+        entry_pipe[entry] <= store_pipe[entry % 2];
+        entry_we[entry] <= store_export[entry % 2];
+        entry_mask[entry] <= store_mask[entry % 2];
       end else begin
         if (bus_write && bus_entry == entry[7:0]) begin
           entry_we[entry] <= bus_we;
         end
-        if (return_accept && return_entry == entry[7:0]) begin
-          entry_mask[entry] <= return_mask;
+        if (mark_valid && mark_entry == entry[7:0]) begin
+          entry_mask[entry] <= mark_mask;
         end
       end
     end
@@ -388,7 +441,7 @@ module zt_rob #(
   logic [7:0]  grant_index;
   logic [1:0]  grant_pipe;
   logic        grant_export;
-  logic        head_waiting;
+  logic        head_ready;
   logic        write_waiting;
 
   // Stage 1 is the cycle of rob_grant at the port, then the quad is on
@@ -400,13 +453,17 @@ module zt_rob #(
   logic [7:0]           stage_entry [WRITE_STAGE:1];
   logic [WRITE_STAGE:1] stage_export;
 
+  // An entry allocated in the cycle before is still in the store register.
+  logic grant_stored;
+
   assign grant_index = grant_seq[7:0];
-  assign grant_pipe = entry_pipe[grant_index];
-  assign grant_export = entry_we[grant_index];
+  assign grant_stored = store_write[grant_index[0]] & (store_row[grant_index[0]] == grant_index[7:1]);
+  assign grant_pipe = grant_stored ? store_pipe[grant_index[0]] : entry_pipe[grant_index];
+  assign grant_export = grant_stored ? store_export[grant_index[0]] : entry_we[grant_index];
 
   // Back-to-back grants leave the commit no macro cycle, so a grant is
   // skipped after another while a commit or a return write waits.
-  assign grant_now = core_live & grant_pending & ~(stage_valid[1] & (head_waiting | write_waiting));
+  assign grant_now = core_live & grant_pending & ~(stage_valid[1] & (head_ready | write_waiting));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -482,6 +539,7 @@ module zt_rob #(
   logic         return_hit;
   logic         return_clk;
   logic [11:0]  head_seq;
+  logic         commit_fire;
 
   assign return_take = xdr_valid & xdr_ready;
 
@@ -531,28 +589,128 @@ module zt_rob #(
   end
 
   // ==========================================================================
-  // Commit sequencer
+  // Head lookup
   // ==========================================================================
+  // The head entry and the one behind it are read from the entry flops as
+  // they stand at the start of the cycle, and the commit picks which of the
+  // two is registered as the next head. The reorder bus write and the return
+  // mark of the cycle are taken in as well. A lookup can only lag, because a written entry's wait
+  // flags never set again before its commit. The two entries differ in
+  // parity, so each lookup selects one of 128 rows. The rows are kept in
+  // flops, and each commit steps one of them.
+  logic [8:0] filled;
   logic [7:0] head_index;
-  logic       head_ready;
+  logic [6:0] even_row;
+  logic [6:0] odd_row;
+  logic       even_ready;
+  logic       odd_ready;
+  logic [1:0] even_pipe;
+  logic [1:0] odd_pipe;
+  logic [3:0] even_mask;
+  logic [3:0] odd_mask;
+  logic       even_we;
+  logic       odd_we;
+  logic [1:0] look_ready;
+  logic [1:0] look_pipe [2];
+  logic [3:0] look_mask [2];
+  logic [1:0] look_we;
+
+  assign head_index = head_seq[7:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      even_row <= '0;
+      odd_row <= '0;
+    end else if (commit_fire) begin
+      if (head_index[0]) begin
+        odd_row <= odd_row + 7'd1;
+      end else begin
+        even_row <= even_row + 7'd1;
+      end
+    end
+  end
+
+  logic even_bus;
+  logic odd_bus;
+  logic even_mark;
+  logic odd_mark;
+
+  assign even_bus = bus_write & (bus_entry == {even_row, 1'b0});
+  assign odd_bus = bus_write & (bus_entry == {odd_row, 1'b1});
+  assign even_mark = mark_valid & (mark_entry == {even_row, 1'b0});
+  assign odd_mark = mark_valid & (mark_entry == {odd_row, 1'b1});
+  assign even_ready = (~bus_pending[{even_row, 1'b0}] | even_bus) & (~return_pending[{even_row, 1'b0}] | even_mark);
+  assign odd_ready = (~bus_pending[{odd_row, 1'b1}] | odd_bus) & (~return_pending[{odd_row, 1'b1}] | odd_mark);
+  assign even_pipe = entry_pipe[{even_row, 1'b0}];
+  assign odd_pipe = entry_pipe[{odd_row, 1'b1}];
+  assign even_mask = even_mark ? mark_mask : entry_mask[{even_row, 1'b0}];
+  assign odd_mask = odd_mark ? mark_mask : entry_mask[{odd_row, 1'b1}];
+  assign even_we = even_bus ? bus_we : entry_we[{even_row, 1'b0}];
+  assign odd_we = odd_bus ? bus_we : entry_we[{odd_row, 1'b1}];
+
+  // Place 0 is the head and place 1 the entry behind it.
+  always_comb begin
+    if (head_index[0]) begin
+      look_ready = {even_ready, odd_ready};
+      look_pipe[0] = odd_pipe;
+      look_pipe[1] = even_pipe;
+      look_mask[0] = odd_mask;
+      look_mask[1] = even_mask;
+      look_we = {even_we, odd_we};
+    end else begin
+      look_ready = {odd_ready, even_ready};
+      look_pipe[0] = even_pipe;
+      look_pipe[1] = odd_pipe;
+      look_mask[0] = even_mask;
+      look_mask[1] = odd_mask;
+      look_we = {odd_we, even_we};
+    end
+    look_ready[0] = look_ready[0] & (filled != 9'd0);
+    look_ready[1] = look_ready[1] & (filled > 9'd1);
+  end
+
   logic [1:0] head_pipe;
   logic [3:0] head_mask;
   logic       head_we;
-  logic [2:0] cmt_count [4];
-  logic [3:0] cmt_credit_q;
-  logic [ID_INDEX_W:0] id_count [4];
-  logic       commit_fire;
 
-  assign head_index = head_seq[7:0];
-  assign head_ready = ~bus_pending[head_index] & ~return_pending[head_index];
-  assign head_pipe = entry_pipe[head_index];
-  assign head_mask = entry_mask[head_index];
-  assign head_we = entry_we[head_index];
-  assign head_waiting = rob_nonempty & head_ready;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_ready <= 1'b0;
+    end else begin
+      head_ready <= commit_fire ? look_ready[1] : look_ready[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_fire) begin
+      head_pipe <= look_pipe[1];
+      head_mask <= look_mask[1];
+      head_we <= look_we[1];
+    end else begin
+      head_pipe <= look_pipe[0];
+      head_mask <= look_mask[0];
+      head_we <= look_we[0];
+    end
+  end
+
+  // ==========================================================================
+  // Commit sequencer
+  // ==========================================================================
+  // The commit is formed from flops only, so it can drive the macro enables
+  // and the counts in its own cycle.
+  logic [2:0]          cmt_count [4];
+  logic [3:0]          cmt_credit_q;
+  logic [ID_INDEX_W:0] id_count [4];
+  logic [3:0]          pipe_room;
+
+  always_comb begin
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      pipe_room[pipe] = (cmt_count[pipe] != 3'd0) & (id_count[pipe] != '0);
+    end
+  end
 
   // The commit takes the macros only in a cycle that writes neither.
-  assign commit_fire = core_live & head_waiting & ~bus_write & ~return_checked
-                     & (cmt_count[head_pipe] != 3'd0) & (id_count[head_pipe] != '0);
+  assign commit_fire = core_live & head_ready & ~bus_write & ~return_checked & pipe_room[head_pipe];
 
   // Read stage
   logic       read_valid;
@@ -677,8 +835,9 @@ module zt_rob #(
   // ==========================================================================
   // Sequence numbers and counts
   // ==========================================================================
-  // The flags are registered. Compares are formed from the counts as they
-  // stand, and the late commit, grant and allocation only pick among them.
+  // The flags are registered. Compares and sums are formed from the counts as
+  // they stand, and the late commit, grant and allocation only pick among
+  // them.
   logic [1:0] alloc_count;
   logic [4:0] used_at_most;
   logic       used_zero;
@@ -695,9 +854,13 @@ module zt_rob #(
   end
 
   logic [8:0] used_less_one;
+  logic [8:0] used_plus_one;
+  logic [8:0] used_plus_two;
   logic [8:0] ungranted_less_one;
 
   assign used_less_one = used - 9'd1;
+  assign used_plus_one = used + 9'd1;
+  assign used_plus_two = used + 9'd2;
   assign ungranted_less_one = ungranted - 9'd1;
   assign used_zero = used == 9'd0;
   assign used_one = used == 9'd1;
@@ -709,6 +872,7 @@ module zt_rob #(
       grant_seq <= '0;
       head_seq <= '0;
       used <= '0;
+      filled <= '0;
       ungranted <= '0;
       rob_free_one <= 1'b1;
       rob_free_two <= 1'b1;
@@ -718,11 +882,13 @@ module zt_rob #(
       alloc_seq <= alloc_seq + {10'd0, alloc_count};
       grant_seq <= grant_seq + {11'd0, grant_now};
       head_seq <= head_seq + {11'd0, commit_fire};
-      if (commit_fire) begin
-        used <= used_less_one + {7'd0, alloc_count};
-      end else begin
-        used <= used + {7'd0, alloc_count};
-      end
+      case ({commit_fire, alloc_count})
+        {1'b0, 2'd1}, {1'b1, 2'd2}: used <= used_plus_one;
+        {1'b0, 2'd2}:               used <= used_plus_two;
+        {1'b1, 2'd0}:               used <= used_less_one;
+        default:                    used <= used;
+      endcase
+      filled <= filled + {7'd0, store_count} - {8'd0, commit_fire};
       if (grant_now) begin
         ungranted <= ungranted_less_one + {7'd0, alloc_count};
       end else begin
@@ -782,12 +948,20 @@ module zt_rob #(
         else $error("reorder buffer overflow");
       assert (!(return_take && return_full && !return_dropped && !write_now))
         else $error("shader return taken while the return register is held");
+      assert (!(mark_valid && return_full && !return_checked && return_entry == mark_entry))
+        else $error("return checked against an entry that is still being marked");
       assert (!(bus_write && !bus_pending[bus_entry]))
         else $error("reorder bus delivered a quad to an entry that had one");
       assert (!(bus_write && ((entry_mask[bus_entry] & ~bus_mask) != 4'd0)))
         else $error("reorder bus mask differs from the decision mask");
       assert (!(commit_fire && used == 9'd0))
         else $error("commit from an empty reorder buffer");
+      assert (!(commit_fire && (filled == 9'd0 || bus_pending[head_index] || return_pending[head_index])))
+        else $error("commit of an entry that is not ready");
+      assert (filled <= used)
+        else $error("more entries written than allocated");
+      assert (odd_row == head_index[7:1] && even_row == head_index[7:1] + {6'd0, head_index[0]})
+        else $error("head rows out of step with the head sequence");
     end
   end
 `endif

@@ -79,9 +79,10 @@ set_output_delay {*}$core    -min 0    [get_ports {l2_req_valid l2_req_write l2_
 set_input_delay  {*}$core    -max 400  [get_ports {l2_req_ready l2_rsp_valid l2_rsp_data*}]
 set_input_delay  {*}$core    -min 0    [get_ports {l2_req_ready l2_rsp_valid l2_rsp_data*}]
 
-# Core reset and scan chains. The scan wires cross the whole outline from
-# the west edge to the pipes and the hub, and rst_n ends in registers beside
-# its pin at the hub, so the register outside is taken to stand at the edge.
+# Core reset and scan chains. The scan pins of each chain stand on the south
+# edge beside the pipe or hub that holds it, and rst_n ends in registers
+# beside its pin at the hub, so the register outside is taken to stand at the
+# edge.
 set_input_delay  {*}$core    -max 100  [get_ports {rst_n scan_in*}]
 set_input_delay  {*}$core    -min 0    [get_ports {rst_n scan_in*}]
 set_output_delay {*}$core    -max 100  [get_ports scan_out*]

@@ -290,7 +290,6 @@ make_region hub  [list [expr {$hub_x + $halo}] 0 $die_width $die_height] $anchor
 # Pins
 # ----------------------------------------------------------------------------
 # Pins stay on M4 and M5, clear of the rails and the straps of M7 to M9.
-set pipes_top [expr {$south_strip + $pipe_height}]
 set cb_low    [expr {$column_top + $halo}]
 
 proc port_names {patterns} {
@@ -305,7 +304,31 @@ set_io_pin_constraint -pin_names [port_names {qin_* ntc_* xdr_*}] -region top:$h
 set_io_pin_constraint -pin_names [port_names l2_*] -region bottom:$hub_x-$die_width
 set_io_pin_constraint -pin_names [port_names {cb_* rst_n}] -region right:$cb_low-$die_height
 set_io_pin_constraint -pin_names [port_names {axi_* ctl_clk ctl_rst_n}] -region left:0-$south_strip
-set_io_pin_constraint -pin_names [port_names scan_*] -region left:$pipes_top-$die_height
+
+# Each pipe's chains enter and leave on the south edge under the pipe's own
+# scan pins, and the top's chains and scan_en beside the hub, so no scan wire
+# runs along the outline.
+set scan_west Inf
+set scan_east -Inf
+foreach mterm [$pipe_master getMTerms] {
+    if {![string match scan_* [$mterm getName]]} continue
+    set box [$mterm getBBox]
+    set scan_west [expr {min($scan_west, [microns [$box xMin]])}]
+    set scan_east [expr {max($scan_east, [microns [$box xMax]])}]
+}
+set scan_margin 2.0
+proc chain_pins {index} {
+    set names {}
+    for {set bit [expr {4 * $index}]} {$bit < 4 * $index + 4} {incr bit} {
+        lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+    return $names
+}
+foreach index {0 1 2 3} x $pipe_x {
+    set_io_pin_constraint -pin_names [chain_pins $index] \
+        -region bottom:[expr {$x + $scan_west - $scan_margin}]-[expr {$x + $scan_east + $scan_margin}]
+}
+set_io_pin_constraint -pin_names [concat scan_en [chain_pins 4]] -region bottom:[expr {$hub_x - 6.0}]-$hub_x
 
 # rst_n enters beside its two registers in the hub. One resets the hub's own
 # units nearby, and the other drives the pipes and the register block, which
