@@ -48,7 +48,7 @@ R6    medium    Widening that ignores the function lets     The function gives t
                 hidden less quads push the maximum up       covered pixels only (section 4.3).          share); ``test=functions``
                 until early rejects fade out.
 R7    high      A direct quad waits behind a commit burst   Waiting-direct count per slot; a commit to  Message and pipeline models
-                while a younger reorder quad to the same    a slot is held while it is above zero       (order); ``test=order``
+                while a younger reorder quad to the same    a slot is held while it is above zero       (order); ``test=order_storm``
                 pixel commits first, so the older depth     (section 5.2).
                 wins.
 R8    high      The tag stage with match, increment,        The tag stage keeps match, route and        Placed timing of the pipe at SS

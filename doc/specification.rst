@@ -110,8 +110,9 @@ first. The pipe of each quad is selected from its tile address ``t`` as
 
     pipe = t[1:0] xor t[3:2] xor t[5:4]
 
-so neighbouring tiles, in rows and in columns of a screen of any power-of-two
-width, spread over the four pipes. The pipe select is computed from the
+so the four tiles of every aligned group of four tile addresses go to four
+different pipes. Columns of tiles are not spread in general: at a screen width
+of 64 tiles or more a column maps to one pipe. The pipe select is computed from the
 ``qin_quad`` port before the input register. Both lanes are driven from that
 register onto one 384-bit distribution bus that reaches every pipe, with a pair
 of valid bits for each pipe. The distributor also writes the pipe number of
@@ -221,9 +222,13 @@ the older in grant order alternates, so neither queue starves.
 
 The counts are kept short in the tag stage: an increment is registered and
 added one cycle later, and in the meantime it is ORed into the slot's
-count-above-zero flag that routes the next quad. Decrements at a grant and the
-undo of a rejected quad are also applied one cycle late. Both only make the
-counts conservative for one cycle.
+count-above-zero flag. That flag, not the count, feeds the route decision, the
+victim choice and the commit hold, because a late increment would otherwise
+let a slot with a quad in flight be taken as a victim. Decrements at a grant
+and the undo of a rejected quad are also applied one cycle late, which only
+makes the counts conservative. In one cycle each count takes one increment and
+up to two decrements: pending (commit grant, undo), waiting-direct (direct
+grant, undo) and busy (final write, undo).
 
 Fill beats are written one quad a cycle, and write-back beats are read two
 quads a cycle, through banks that the final test leaves idle. An L2 access
@@ -385,12 +390,13 @@ increment is made there and undone when the quad is rejected one cycle later.
 
 A miss takes a free slot if there is one, else a slot that can be a victim.
 Two candidates are prepared in the cycle before, in round-robin order from the
-last victim, and the second is taken when the quad of that cycle used the
-first. If no slot can be a victim, the tag stage stalls until a count falls.
+last victim, and the second is taken when the quad of that cycle hit or
+allocated the first. If no slot can be a victim, the tag stage stalls until a count falls.
 The tags hold tile address bits [29:2]; bits [1:0] follow from the pipe number
 and the hash, and the pipe learns its number from the quads that it receives. A dirty
-victim is written back before the new tile's fill is requested, both through
-the pipe's single L2 request stream, which keeps its order to the L2. A fill of
+victim's write-back, and the new tile's fill behind it, enter the pipe's single
+L2 request stream in the miss cycle. The stream keeps its order to the L2 and
+holds later requests until the write-back beats have been read. A fill of
 a tile therefore always follows the write-back of the same tile, from any slot.
 The L2 keeps request order for each address.
 
@@ -572,3 +578,53 @@ pins. The top grid adds M7 straps and an M8 and M9 mesh fed at bump points. The
 analysis the SRAMs draw 3 mW per ``fakeram7_128x64``, 5 mW per
 ``fakeram_256x64`` and 3 mW per ``fakeram7_256x32``. At most 32% of the cells
 are SLVT.
+
+10 Verification
+===============
+
+The specification is matched by a Python reference model and by two Murphi
+models of the ordering protocol, which ``make model`` runs outside CI.
+
+========================  ==================================================  ============
+Model                     Size                                                States
+========================  ==================================================  ============
+Message model             2 pipes, 3 tiles, 1 slot per pipe, 4 quads, ROB     3,522,809
+                          of 2 entries, tags modulo 4
+Pipeline model            2 slots, 3 tiles, 4 quads, 1 word, queues of 2      6,775,147
+Pipeline model, banks     3 quads, 2 words in 2 banks                         2,547,463
+========================  ==================================================  ============
+
+They check ownership (no victim with a quad in flight), data (a fill returns
+the last write-back, forwarding gives the last written value), order (per-pixel
+writes in acceptance order) and deadlock. The message model leaves out depth
+values, cycles, lanes, the final-test pipeline, flush, resets and tag wrap. The
+pipeline model leaves out the FIFO bypass, the hub and L2 timing (they act on
+start-of-cycle state) and pass-mask credits, and its liveness rests on
+stuttering detection. Each planted fault of the models (7 in the message
+model, 12 in the pipeline model) is caught.
+
+The models found the rules below, which the sections above now state.
+
+==========================================  ==============================================
+Finding                                     Rule
+==========================================  ==============================================
+A fill overtakes the write-back of the      Write-back and fill enter the L2 stream in the
+same tile from another slot                 miss cycle, in that order (section 5.3)
+A victim candidate misses a registered      The count-above-zero flag feeds the victim
+increment                                   choice (section 3.5)
+A candidate hit in the same cycle counts    "Used" means hit or allocated (section 5.3)
+as free
+A fill merge and a quad widen the bound     The early-test stage holds for the merge
+in one cycle                                (section 3.5)
+Several count updates in one cycle          One increment and two decrements per count
+                                            (section 3.5)
+Allocation out of acceptance order          Allocation strictly in acceptance order
+deadlocks with a full ROB                   (section 3.4, review finding R1)
+A stale return matched by entry index       The full 12-bit tag is checked against the
+                                            allocation window (section 3.4)
+==========================================  ==============================================
+
+Each finding has a directed case in ``tests/cases/`` (files ``cex_*.txt``),
+which gives the quad sequence and the expected outcome. The self-checking
+testbench is written from this specification and the interface
+specification. Its runs and what they cover are listed in the design review.

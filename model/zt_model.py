@@ -2,12 +2,6 @@
 # ============================================================================
 # zt_model.py  Transaction-level reference model of the slice
 # ============================================================================
-"""Reference model of the Palermo-ZT depth-test slice at transaction level.
-
-The model holds the D32F compare, the declared bounds of the export modes,
-the tile bound and its early test, the golden depth buffer applied in
-acceptance order, the pipe hash, the record packing and the L2 tile layout.
-"""
 
 import argparse
 import random
@@ -154,6 +148,7 @@ class Quad:
     live: int = 0xF
     exported: list = None
     delay: int = 0
+    duplicate_delay: int = None
 
     def can_write(self):
         return self.write_enable == 1 and self.coverage != 0
@@ -377,8 +372,8 @@ def widen_by_quad(bound, quad):
     bound.widen(low if quad.function in widen_low else None,
                 high if quad.function in widen_high else None)
     if quad.function in (NOT_EQUAL, ALWAYS):
-        covered_nan = any(quad.coverage >> pixel & 1 and is_nan(quad.depth[pixel])
-                          for pixel in range(4))
+        covered_nan = any(quad.coverage >> pixel & 1
+                          and is_nan(quad.depth[pixel]) for pixel in range(4))
         exports = quad.export_mode != EXPORT_NONE and fault != "nan-flag"
         if covered_nan or exports:
             bound.nan = True
@@ -426,12 +421,14 @@ def pixel_rejected(quad, pixel, bound):
 def early_mask(quad, bound, early_enable=True):
     if quad.function == NEVER:
         return 0
-    enabled = early_enable and (bound.early_enabled or fault == "early-before-fill")
+    enabled = early_enable and (bound.early_enabled
+                                or fault == "early-before-fill")
     if not enabled:
         return quad.coverage
     mask = 0
     for pixel in range(4):
-        if quad.coverage >> pixel & 1 and not pixel_rejected(quad, pixel, bound):
+        covered = quad.coverage >> pixel & 1
+        if covered and not pixel_rejected(quad, pixel, bound):
             mask |= 1 << pixel
     return mask
 
@@ -449,7 +446,8 @@ class DepthBuffer:
         self.tiles = {}
 
     def quad_word(self, tile, position):
-        words = self.tiles.setdefault(tile, [[self.clear] * 4 for _ in range(16)])
+        cleared = [[self.clear] * 4 for _ in range(16)]
+        words = self.tiles.setdefault(tile, cleared)
         return words[position]
 
     def tile_depths(self, tile):
@@ -488,8 +486,8 @@ def parse_case(path):
             text = line.split("//")[0].split()
             if not text:
                 continue
-            if len(text) not in (11, 17):
-                raise ValueError(f"{path}:{number}: expected 11 or 17 fields")
+            if len(text) not in (11, 17, 18):
+                raise ValueError(f"{path}:{number}: 11, 17 or 18 fields")
             quad = Quad(lane=int(text[0]), tile=int(text[1], 16),
                         position=int(text[2], 16), coverage=int(text[3], 16),
                         function=int(text[4]), write_enable=int(text[5]),
@@ -497,11 +495,15 @@ def parse_case(path):
                         depth=[int(word, 16) for word in text[7:11]],
                         quad_id=len(quads))
             if quad.export_mode != EXPORT_NONE:
-                if len(text) != 17:
-                    raise ValueError(f"{path}:{number}: export quad needs 17 fields")
+                if len(text) == 11:
+                    raise ValueError(f"{path}:{number}: no return given")
                 quad.live = int(text[11], 16)
                 quad.exported = [int(word, 16) for word in text[12:16]]
                 quad.delay = int(text[16])
+                if len(text) == 18:
+                    quad.duplicate_delay = int(text[17])
+            elif len(text) != 11:
+                raise ValueError(f"{path}:{number}: return given without export")
             quads.append(quad)
     return quads
 
@@ -575,7 +577,7 @@ def random_quad(rng, tile=0):
 
 
 def random_export(rng, quad, pixel):
-    """Exported depth inside the declared bound of the pixel, if there is one."""
+    """Exported depth inside the declared bound of the pixel, if any."""
     lo, hi = source_range(quad, pixel)
     if quad.export_mode == EXPORT_ANY and rng.random() < 0.1:
         return QUIET_NAN
@@ -685,7 +687,8 @@ def check_early_table():
                f"{FUNCTION_NAMES[function]} export {EXPORT_NAMES[mode]} "
                f"z {z:08x} against [0.5, 0.9]")
     quad = Quad(function=NOT_EQUAL, depth=[0x3F333333] * 4)
-    bound = TileBound(minimum=0x3F333333, maximum=0x3F333333, early_enabled=True)
+    bound = TileBound(minimum=0x3F333333, maximum=0x3F333333,
+                      early_enabled=True)
     expect(early_mask(quad, bound) == 0, "not-equal against a single value")
     bound.nan = True
     expect(early_mask(quad, bound) == 0xF, "not-equal with the NaN flag set")
@@ -855,7 +858,8 @@ def self_check(seed, scale):
 
 
 def main(argv=None):
-    fault_lines = "\n".join(f"  {name:18s} {text}" for name, text in FAULTS.items())
+    fault_lines = "\n".join(f"  {name:18s} {text}"
+                            for name, text in FAULTS.items())
     parser = argparse.ArgumentParser(
         description="Reference model of the Palermo-ZT depth-test slice.",
         formatter_class=argparse.RawDescriptionHelpFormatter,
