@@ -54,7 +54,17 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/compare_vectors.hex"
+      "tests/cases/compare_vectors.hex",
+      "tests/cases/cex_bound_widen_during_fill.txt",
+      "tests/cases/cex_commit_overtakes_direct.txt",
+      "tests/cases/cex_count_updates_one_cycle.txt",
+      "tests/cases/cex_direct_overtakes_pending.txt",
+      "tests/cases/cex_fill_overtakes_writeback.txt",
+      "tests/cases/cex_forward_back_to_back.txt",
+      "tests/cases/cex_rob_full_stalled_pipe.txt",
+      "tests/cases/cex_stale_tag_return.txt",
+      "tests/cases/cex_victim_candidate_increment.txt",
+      "tests/cases/cex_victim_in_flight.txt"
     ],
     "seconds": 4,
     "timescale": "1ns/1ps",

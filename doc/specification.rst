@@ -625,6 +625,11 @@ A stale return matched by entry index       The full 12-bit tag is checked again
 ==========================================  ==============================================
 
 Each finding has a directed case in ``tests/cases/`` (files ``cex_*.txt``),
-which gives the quad sequence and the expected outcome. The self-checking
+which gives the quad sequence and the expected outcome. The testbench's
+``order_storm`` run replays every case from a core reset, with every L2 pixel
+at 1.0, twice (fills of 2 to 6 cycles and of 12 to 30 cycles), and checks
+each pass mask and final depth against the case and the golden model. A
+return delay of d cycles makes the return due d cycles after the notice is
+taken, and a duplicate return is sent after the real one has been taken. The self-checking
 testbench is written from this specification and the interface
 specification. Its runs and what they cover are listed in the design review.

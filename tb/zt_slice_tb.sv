@@ -278,8 +278,9 @@ module zt_slice_tb;
   logic [39:0]  active_base = '0;
   logic [39:0]  base_reg    = '0;
 
-  // L2 model
+  // L2 model, with tiles that start at one value instead of the hash
   logic [255:0] l2_mem [logic [39:0]];
+  logic [31:0]  l2_start_value [logic [39:0]];
   bit           fill_seen [logic [39:0]];
   int           wb_next [logic [39:0]];
   fill_t        fill_q [$];
@@ -306,6 +307,12 @@ module zt_slice_tb;
   bit          lane_hold_valid = 1'b0;
   logic [19:0] next_qid = 20'd1;
 
+  // Directed case replay
+  stim_t       case_quads [$];
+  bit          case_lanes [$];
+  bit          replay_active = 1'b0;
+  logic [3:0]  replay_seen [logic [19:0]];
+
   // Flush observation
   longint      flush_cmd_cycle = -1;
   longint      flush_first_accept = -1;
@@ -326,6 +333,8 @@ module zt_slice_tb;
   function automatic logic [127:0] l2_quad(logic [39:0] quad_addr);
     logic [39:0] beat_addr;
     beat_addr = {quad_addr[39:5], 5'd0};
+    if (!l2_mem.exists(beat_addr) && l2_start_value.exists({quad_addr[39:8], 8'h00}))
+      return {4{l2_start_value[{quad_addr[39:8], 8'h00}]}};
     if (!l2_mem.exists(beat_addr))
       return init_quad(quad_addr);
     return quad_addr[4] ? l2_mem[beat_addr][255:128] : l2_mem[beat_addr][127:0];
@@ -546,8 +555,16 @@ module zt_slice_tb;
       r.depth = t.stim.exported;
       r.live = t.stim.live;
       r.hold = t.stim.hold;
-      r.ready_cycle = cycle + 64'(mon_range(xdr_latency_min, xdr_latency_max));
+      if (t.stim.fixed_return)
+        r.ready_cycle = cycle + 64'(t.stim.return_delay);
+      else
+        r.ready_cycle = cycle + 64'(mon_range(xdr_latency_min, xdr_latency_max));
       ret_pending.push_back(r);
+      if (t.stim.stale_return) begin
+        r.bogus = 1'b1;
+        r.ready_cycle = cycle + 64'(t.stim.stale_delay);
+        ret_pending.push_back(r);
+      end
     end
     track[qid].notice_seen = 1'b1;
     track[qid].notice_mask = mask;
@@ -572,6 +589,8 @@ module zt_slice_tb;
       mask = cb_data[24*lane + 20 +: 4];
       masks_total++;
       last_progress_cycle = longint'(cycle);
+      if (replay_active)
+        replay_seen[qid] = mask;
       if (!track.exists(qid) || track[qid].mask_seen) begin
         fail($sformatf("pass mask %b for quad %0d, which has no pass mask due", mask, qid));
         continue;
@@ -739,8 +758,12 @@ module zt_slice_tb;
             xorshift(drv_rng), xorshift(drv_rng)};
   endfunction
 
+  // A copy to be dropped waits while its tag still waits for the same quad,
+  // because the design would take it as that quad's return
   function automatic bit return_ready(return_t r);
     if (r.hold && !hold_release)
+      return 1'b0;
+    if (r.bogus && waiting_tag.exists(r.tag) && waiting_tag[r.tag] == r.qid)
       return 1'b0;
     return r.ready_cycle <= cycle;
   endfunction
@@ -1379,6 +1402,310 @@ module zt_slice_tb;
   endtask
 
   // ==========================================================================
+  // Directed cases
+  // ==========================================================================
+
+  localparam string CASE_DIR = "tests/cases/";
+
+  string case_names [10] = '{
+    "cex_bound_widen_during_fill", "cex_commit_overtakes_direct", "cex_count_updates_one_cycle",
+    "cex_direct_overtakes_pending", "cex_fill_overtakes_writeback", "cex_forward_back_to_back",
+    "cex_rob_full_stalled_pipe", "cex_stale_tag_return", "cex_victim_candidate_increment",
+    "cex_victim_in_flight"
+  };
+
+  typedef struct packed {
+    logic [29:0] tile;
+    logic [3:0]  pos;
+    logic [31:0] value;
+  } stated_word_t;
+
+  logic [31:0]  stated_l2_value;
+  string        stated_masks;
+  stated_word_t stated_words [$];
+  int           stated_ret_drops;
+
+  task automatic state_word(input logic [29:0] tile, input int pos, input logic [31:0] value);
+    stated_word_t w;
+    w.tile = tile;
+    w.pos = 4'(pos);
+    w.value = value;
+    stated_words.push_back(w);
+  endtask
+
+  // Outcomes as the case headers state them. The masks hold one digit for
+  // every quad, or one digit for all of them.
+  task automatic stated_outcome(input string name);
+    logic [29:0] tile;
+    stated_l2_value = F_1_0;
+    stated_masks = "";
+    stated_words.delete();
+    stated_ret_drops = -1;
+    case (name)
+      "cex_bound_widen_during_fill": begin
+        stated_masks = "f";
+        state_word(30'h000, 0, 32'h3e23_d70a);
+      end
+      "cex_commit_overtakes_direct": begin
+        stated_masks = "f";
+        state_word(30'h000, 0, 32'h3f40_0000);
+      end
+      "cex_count_updates_one_cycle": begin
+        stated_masks = {"f0f0f0f0f0f0f0f0f0f0f0f0f0f0f0f0", "fffffffffffffffffff"};
+        state_word(30'h000, 0, 32'h3e00_0000);
+      end
+      "cex_direct_overtakes_pending": begin
+        stated_masks = "f";
+        state_word(30'h000, 0, 32'h3e80_0000);
+        state_word(30'h000, 1, 32'h3e80_0000);
+      end
+      "cex_fill_overtakes_writeback": begin
+        stated_masks = "f";
+        for (int k = 0; k < 17; k++)
+          state_word(30'(k * 'h40), 0, k[0] ? F_1_0 : 32'h3e80_0000);
+      end
+      "cex_forward_back_to_back": begin
+        stated_masks = "f0fff0f0fff0";
+        state_word(30'h000, 0, 32'h3d4c_cccd);
+      end
+      "cex_rob_full_stalled_pipe": begin
+        stated_masks = "f";
+        for (int pos = 0; pos < 16; pos++) begin
+          state_word(30'h001, pos, 32'h3f00_0000);
+          state_word(30'h041, pos, 32'h3e00_0000);
+        end
+        for (int k = 0; k < 16; k++)
+          state_word(30'(k * 'h40), 0, 32'h3e80_0000);
+        state_word(30'h400, 0, 32'h3f40_0000);
+      end
+      "cex_stale_tag_return": begin
+        stated_masks = "f";
+        stated_ret_drops = 1;
+        state_word(30'h000, 0, 32'h3e80_0000);
+        state_word(30'h000, 1, 32'h3f40_0000);
+      end
+      "cex_victim_candidate_increment": begin
+        // Tiles that a hit rewrites are left to the equality tests at its end
+        stated_masks = "f";
+        for (int k = 0; k < 40; k++) begin
+          tile = 30'(k * 'h40);
+          if (!(tile inside {30'h040, 30'h100, 30'h1c0, 30'h280, 30'h340, 30'h400, 30'h480, 30'h500,
+                             30'h580, 30'h600, 30'h680, 30'h700}))
+            state_word(tile, 0, (k < 16) ? 32'h3f00_0000 : 32'h3f33_3333);
+        end
+      end
+      "cex_victim_in_flight": begin
+        stated_masks = "f";
+        for (int k = 0; k < 16; k++)
+          state_word(30'(k * 'h40), 0, 32'h3e80_0000);
+        state_word(30'h400, 0, 32'h3f00_0000);
+        state_word(30'h440, 0, 32'h3f00_0000);
+      end
+      default:
+        fail($sformatf("no stated outcome for case %s", name));
+    endcase
+  endtask
+
+  function automatic string strip_comment(string line);
+    for (int i = 0; i + 1 < line.len(); i++)
+      if (line[i] == "/" && line[i + 1] == "/")
+        return (i == 0) ? "" : line.substr(0, i - 1);
+    return line;
+  endfunction
+
+  // Fields of a line, or -1 for a character that is neither a hex digit nor a space
+  function automatic int count_fields(string line);
+    int  count;
+    bit  inside_field;
+    byte c;
+    count = 0;
+    inside_field = 1'b0;
+    for (int i = 0; i < line.len(); i++) begin
+      c = line[i];
+      if (c inside {" ", "\t", "\r", "\n"}) begin
+        inside_field = 1'b0;
+      end else if (c inside {["0":"9"], ["a":"f"], ["A":"F"]}) begin
+        if (!inside_field)
+          count++;
+        inside_field = 1'b1;
+      end else begin
+        return -1;
+      end
+    end
+    return count;
+  endfunction
+
+  // Quad ids count the case's lines from 0
+  task automatic read_case(input string path);
+    int          fd;
+    int          count;
+    int          number;
+    int          delay;
+    int          stale;
+    string       line;
+    string       text;
+    logic [31:0] field [16];
+    stim_t       s;
+
+    case_quads.delete();
+    case_lanes.delete();
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("case file %s cannot be read", path));
+      return;
+    end
+    number = 0;
+    while ($fgets(line, fd) > 0) begin
+      number++;
+      text = strip_comment(line);
+      count = count_fields(text);
+      if (count == 0)
+        continue;
+
+      // Some simulators return -1 from $sscanf when a line ends before its
+      // format, so the fields are counted above instead
+      delay = -1;
+      stale = -1;
+      void'($sscanf(text, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %d %d",
+                      field[0], field[1], field[2], field[3], field[4], field[5], field[6], field[7],
+                      field[8], field[9], field[10], field[11], field[12], field[13], field[14], field[15],
+                      delay, stale));
+      if (!(count inside {11, 17, 18}) || (field[6] == 32'd0) != (count == 11) ||
+          field[0] > 32'd1 || field[1][31:30] != 2'b00 || field[2] > 32'hf || field[3] > 32'hf ||
+          field[4] > 32'd7 || field[5] > 32'd1 || field[6] > 32'd3 ||
+          count > 11 && (field[11] > 32'hf || delay < 0 || delay > 65535) ||
+          count == 18 && (stale < 0 || stale > 65535)) begin
+        fail($sformatf("%s line %0d is no quad of the case format", path, number));
+        continue;
+      end
+
+      s = '0;
+      s.quad.tile = field[1][29:0];
+      s.quad.pos = field[2][3:0];
+      s.quad.cov = field[3][3:0];
+      s.quad.func = field[4][2:0];
+      s.quad.we = field[5][0];
+      s.quad.mode = field[6][1:0];
+      s.quad.depth = {field[10], field[9], field[8], field[7]};
+      s.quad.qid = 20'(case_quads.size());
+      if (count > 11) begin
+        s.live = field[11][3:0];
+        s.exported = {field[15], field[14], field[13], field[12]};
+        s.fixed_return = 1'b1;
+        s.return_delay = 16'(delay);
+        s.stale_return = count == 18;
+        s.stale_delay = 16'(stale);
+      end
+      case_quads.push_back(s);
+      case_lanes.push_back(field[0][0]);
+    end
+    $fclose(fd);
+  endtask
+
+  // A lane 1 quad right after a lane 0 quad shares its cycle
+  task automatic offer_case();
+    pair_t p;
+    p = '0;
+    foreach (case_quads[i]) begin
+      if (case_lanes[i]) begin
+        p.valid[1] = 1'b1;
+        p.lane1 = case_quads[i];
+        pair_q.push_back(p);
+        p = '0;
+      end else begin
+        if (p.valid[0])
+          pair_q.push_back(p);
+        p = '0;
+        p.valid = 2'b01;
+        p.lane0 = case_quads[i];
+      end
+    end
+    if (p.valid != 2'b00)
+      pair_q.push_back(p);
+  endtask
+
+  task automatic check_case(input string name);
+    logic [39:0]  quad_addr;
+    logic [3:0]   stated;
+    int           digit;
+    stated_word_t w;
+
+    if (stated_masks.len() != 1 && stated_masks.len() != case_quads.size()) begin
+      fail($sformatf("case %s: %0d stated masks for %0d quads", name, stated_masks.len(), case_quads.size()));
+      return;
+    end
+    foreach (case_quads[i]) begin
+      digit = (stated_masks.len() == 1) ? 0 : i;
+      stated = 4'(stated_masks.substr(digit, digit).atohex());
+      if (!replay_seen.exists(20'(i)))
+        fail($sformatf("case %s: no pass mask for quad %0d", name, i));
+      else if (replay_seen[20'(i)] != stated)
+        fail($sformatf("case %s: quad %0d passed %h, the header states %h", name, i, replay_seen[20'(i)], stated));
+    end
+
+    foreach (stated_words[i]) begin
+      w = stated_words[i];
+      quad_addr = tile_address(w.tile) + {32'd0, w.pos, 4'h0};
+      if (gold_read(quad_addr) !== {4{w.value}})
+        fail($sformatf("case %s: golden model ends tile %08h position %0d at %032h, the header states %08h",
+                       name, w.tile, w.pos, gold_read(quad_addr), w.value));
+      if (l2_quad(quad_addr) !== {4{w.value}})
+        fail($sformatf("case %s: tile %08h position %0d ends at %032h, the header states %08h",
+                       name, w.tile, w.pos, l2_quad(quad_addr), w.value));
+    end
+    if (stated_ret_drops >= 0)
+      expect_read(REG_RET_DROPS, stated_ret_drops, {"case ", name, ", stated RET_DROPS"});
+  endtask
+
+  // Each case starts from a core reset, because the headers count slots, the
+  // round-robin pointer and tags from there, and ends with a flush
+  task automatic replay_case(input string name, input int l2_low, input int l2_high);
+    logic [39:0] tile_addr;
+    longint      cycle_start;
+
+    stated_outcome(name);
+    read_case({CASE_DIR, name, ".txt"});
+    if (case_quads.size() == 0) begin
+      fail($sformatf("case %s holds no quads", name));
+      return;
+    end
+    core_reset(8);
+
+    // L2 contents
+    foreach (case_quads[i]) begin
+      tile_addr = tile_address(case_quads[i].quad.tile);
+      l2_start_value[tile_addr] = stated_l2_value;
+      for (int k = 0; k < 8; k++)
+        l2_mem.delete(tile_addr + 40'(32 * k));
+    end
+
+    l2_latency_min = l2_low;
+    l2_latency_max = l2_high;
+    cycle_start = longint'(cycle);
+    replay_seen.delete();
+    replay_active = 1'b1;
+    offer_case();
+    wait_offers_taken();
+    wait_drain();
+    flush();
+    replay_active = 1'b0;
+    check_counters({"case ", name});
+    check_case(name);
+    $display("case %s: %0d quads, L2 latency %0d to %0d, %0d cycles, %0d stale returns",
+             name, case_quads.size(), l2_low, l2_high, longint'(cycle) - cycle_start, ret_drops_expect);
+  endtask
+
+  // Every case with fills that land while its quads still arrive, and again
+  // with slower fills
+  task automatic replay_cases();
+    axi_write(REG_CTRL, 32'h1);
+    foreach (case_names[i]) begin
+      replay_case(case_names[i], 2, 6);
+      replay_case(case_names[i], 12, 30);
+    end
+  endtask
+
+  // ==========================================================================
   // Run: order storm
   // ==========================================================================
 
@@ -1391,6 +1718,8 @@ module zt_slice_tb;
     int          func;
     int          mode;
     bit          storm_done;
+
+    replay_cases();
 
     tile_a = tile_in_pipe(2, 3);
     tile_b = tile_in_pipe(2, 9);

@@ -26,13 +26,19 @@ package zt_tb_pkg;
   localparam logic [1:0] CHECK_REJECT    = 2'd1;
   localparam logic [1:0] CHECK_NO_REJECT = 2'd2;
 
-  // One offered quad with what the shader model will return for it
+  // One offered quad with what the shader model will return for it. A fixed
+  // return comes a given number of cycles after the notice, and a stale copy
+  // of it may follow.
   typedef struct packed {
     quad_t        quad;
     logic [127:0] exported;
     logic [3:0]   live;
     logic         hold;
     logic [1:0]   check;
+    logic         fixed_return;
+    logic [15:0]  return_delay;
+    logic         stale_return;
+    logic [15:0]  stale_delay;
   } stim_t;
 
   // ==========================================================================
