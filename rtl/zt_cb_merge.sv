@@ -256,8 +256,17 @@ module zt_cb_merge #(
   // Checks
   // ==========================================================================
 `ifndef SYNTHESIS
+  // The checks wait for the first reset, because a simulation may start
+  // in any state.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int pipe = 0; pipe < 4; pipe++) begin
         assert (!(pm_valid[pipe] && slot_count[pipe] == (PM_INDEX_W+1)'(PM_SLOTS) && !pop[pipe]))
           else $error("pass-mask queue of pipe %0d overflow", pipe);

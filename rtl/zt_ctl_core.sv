@@ -272,8 +272,17 @@ module zt_ctl_core (
   // Checks
   // ==========================================================================
 `ifndef SYNTHESIS
+  // The checks wait for the first reset, because a simulation may start
+  // in any state.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      checks_armed <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert (!(outstanding == 12'd0 && (delivered_q != 2'd0)))
         else $error("more pass masks delivered than quads accepted");
     end

@@ -160,8 +160,18 @@ module zt_depth_store #(
   end
 
   // Checks
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because a simulation may start
+  // in any state.
+  bit checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && !scan_en) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && !scan_en && checks_armed) begin
       assert ($onehot0(read_direct | read_commit));
       assert (!((read_direct != '0) && (read_commit != '0)));
       for (int b = 0; b < BANKS; b++) begin
@@ -171,5 +181,6 @@ module zt_depth_store #(
       end
     end
   end
+`endif
 
 endmodule

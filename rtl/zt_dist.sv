@@ -367,8 +367,17 @@ module zt_dist (
   // Checks
   // ==========================================================================
 `ifndef SYNTHESIS
+  // The checks wait for the first reset, because a simulation may start
+  // in any state.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (order_count <= ORDER_BITS'(ORDER_DEPTH))
         else $error("order FIFO overflow");
       assert (!order_pop_first || head_valid[0])

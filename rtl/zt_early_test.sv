@@ -294,11 +294,22 @@ module zt_early_test #(
   end
 
   // Checks
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because a simulation may start
+  // in any state.
+  bit checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(rob_grant && reorder_empty));
       assert (!(dec_credit && !go && (decision_credits == CREDIT_W'(DECISION_CREDITS))));
     end
   end
+`endif
 
 endmodule

@@ -501,13 +501,24 @@ module zt_fill #(
   assign idle = !writeback_push && !fill_push && (request_count == '0) && !l2q_valid && !wb_active && !wb_valid && fills_empty && (buffer_count == '0) && !range_valid && !fill_done;
 
   // Checks
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because a simulation may start
+  // in any state.
+  bit checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(fill_valid && (buffer_count == BUF_COUNT_W'(BUFFER_DEPTH))));
       assert (!(fill_valid && fills_empty));
       assert (REQ_COUNT_W'(writeback_push) + REQ_COUNT_W'(fill_push) + request_count <= REQ_COUNT_W'(REQUEST_DEPTH));
       assert (!(fill_write && fills_empty));
     end
   end
+`endif
 
 endmodule

@@ -445,8 +445,18 @@ module zt_final_test #(
   assign tests_in_flight = 2'(rd_valid) + 2'(ts_valid) + 2'(wr_valid);
 
   // Checks
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because a simulation may start
+  // in any state.
+  bit checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(cmt_valid && commit_full));
       if (SLOT_W < 5) begin
         assert (direct_empty || (direct_head[156:152] >> SLOT_W) == '0);
@@ -454,5 +464,6 @@ module zt_final_test #(
       end
     end
   end
+`endif
 
 endmodule

@@ -478,8 +478,17 @@ module zt_l2_arb (
   // Checks
   // ==========================================================================
 `ifndef SYNTHESIS
+  // The checks wait for the first reset, because a simulation may start
+  // in any state.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(wb_valid && wb_count == 3'(WB_SLOTS)))
         else $error("write-back buffer overflow");
       assert (!(wb_valid && !streaming))

@@ -128,8 +128,17 @@ module zt_notice (
   // Checks
   // ==========================================================================
 `ifndef SYNTHESIS
+  // The checks wait for the first reset, because a simulation may start
+  // in any state.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!push_second || push_first)
         else $error("second notice pushed without the first");
       assert (count_written <= (INDEX_W+1)'(DEPTH))

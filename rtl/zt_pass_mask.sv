@@ -91,11 +91,22 @@ module zt_pass_mask #(
   end
 
   // Checks
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because a simulation may start
+  // in any state.
+  bit checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert ((COUNT_W + 2)'(count) + (COUNT_W + 2)'(result_push) + (COUNT_W + 2)'(reject_push) <= (COUNT_W + 2)'(DEPTH));
       assert (!(pm_credit && !send && (credits == CREDIT_W'(CREDITS))));
     end
   end
+`endif
 
 endmodule

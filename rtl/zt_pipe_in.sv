@@ -133,11 +133,22 @@ module zt_pipe_in #(
   end
 
   // Checks
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because a simulation may start
+  // in any state.
+  bit checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(quad_pop && !quad_valid));
       assert (ring_count + (INDEX_W + 1)'(dist_valid[0]) + (INDEX_W + 1)'(dist_valid[1]) <= (INDEX_W + 1)'(RING) + (INDEX_W + 1)'(head_load));
     end
   end
+`endif
 
 endmodule

@@ -93,11 +93,22 @@ module zt_queue #(
   end
 
   // Checks
+`ifndef SYNTHESIS
+  // The checks wait for the first reset, because a simulation may start
+  // in any state.
+  bit checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(pop && empty));
       assert (!(load && full));
     end
   end
+`endif
 
 endmodule

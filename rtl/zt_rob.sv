@@ -930,8 +930,17 @@ module zt_rob #(
   // Checks
   // ==========================================================================
 `ifndef SYNTHESIS
+  // The checks wait for the first reset, because a simulation may start
+  // in any state.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int pipe = 0; pipe < 4; pipe++) begin
         assert (!(in_valid[pipe] && queue_valid[pipe][DEC_SLOTS-1]))
           else $error("decision queue of pipe %0d overflow", pipe);

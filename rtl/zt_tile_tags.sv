@@ -623,8 +623,18 @@ module zt_tile_tags #(
     assign slot_waiting[i] = (waiting[i] != 9'd0) || waiting_raise;
 
     // Checks
+`ifndef SYNTHESIS
+    // The checks wait for the first reset, because a simulation may start
+    // in any state.
+    bit checks_armed = 1'b0;
+
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (!rst_n)
+        checks_armed <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+      if (rst_n && checks_armed) begin
         assert (!(pending_raise && (pending[i] == 9'h1FF)));
         assert (!(busy_raise && (busy[i] == 9'h1FF)));
         assert (!((commit_down || (undo_down && undo_reorder)) && (pending[i] == 9'd0)));
@@ -633,6 +643,7 @@ module zt_tile_tags #(
         assert (!(alloc_here && (widen_here || fill_here || merge_here)));
       end
     end
+`endif
   end
 
 endmodule

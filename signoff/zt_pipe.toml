@@ -58,3 +58,9 @@ input_ns  = [0.02, 5.0]
 output_ns = [0.0, 5.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["cmt_data[132]"]
+reason = "top bit of the 5-bit tile slot on the commit bus, which is zero with 16 tiles per pipe"
