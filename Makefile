@@ -158,9 +158,90 @@ $(PIPE_PICTURE): $(PIPE_DIR)/picture.sum
 	    || { tail -n 30 $(PIPE_LOGS)/picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Pipe clock tree, routing and final views
+# ----------------------------------------------------------------------------
+# These stages load the slow and fast corners together, so their sums cover
+# the corner set-up in place of the placement's.
+PIPE_FINAL     := $(PIPE_DIR)/final
+PIPE_ROUTED    := $(PIPE_LAYOUT)/5_route.odb
+PIPE_FINAL_DEF := $(PIPE_FINAL)/zt_pipe.def
+PIPE_SPEF      := $(PIPE_FINAL)/zt_pipe.spef
+PIPE_GDS       := $(PIPE_FINAL)/zt_pipe.gds
+PIPE_ROUTED_PICTURE := $(PIPE_REPORTS)/zt_pipe.routed.png
+
+PIPE_LATE_INPUTS := flow/zt_pipe/corners.tcl flow/zt_pipe/figures.tcl $(PIPE_SDC) $(KIT_TCL)
+PIPE_LATE_SUMS   := $(addprefix $(PIPE_DIR)/,cts.sum route.sum final.sum)
+
+.PHONY: cts-pipe route-pipe final-pipe signoff-pipe
+
+cts-pipe: $(PIPE_LAYOUT)/4_cts.odb
+route-pipe: $(PIPE_ROUTED)
+final-pipe: $(PIPE_FINAL_DEF) $(PIPE_GDS) $(PIPE_ROUTED_PICTURE)
+
+$(PIPE_LATE_SUMS): $(PIPE_DIR)/%.sum: $(KIT_TCL) FORCE
+	$(call content_sum,$(PIPE_LATE_INPUTS) $(filter-out $(KIT_TCL) FORCE,$^),"$(PIPE_VT)" "$(PNR_VERSION)")
+
+$(PIPE_DIR)/cts.sum:   flow/zt_pipe/cts.tcl   $(PIPE_LAYOUT)/3_3_place.odb
+$(PIPE_DIR)/route.sum: flow/zt_pipe/route.tcl $(PIPE_LAYOUT)/4_cts.odb
+$(PIPE_DIR)/final.sum: flow/zt_pipe/final.tcl $(PIPE_ROUTED)
+
+$(PIPE_LAYOUT)/4_cts.odb: $(PIPE_DIR)/cts.sum
+	$(call pipe_stage,cts,$(PIPE_LAYOUT)/3_3_place.odb)
+
+# The routing stage also writes the routed DEF.
+$(PIPE_ROUTED): $(PIPE_DIR)/route.sum
+	$(call pipe_stage,route,$(PIPE_LAYOUT)/4_cts.odb)
+
+# Extraction, timing at both corners, and the DEF that sign-off reads
+$(PIPE_FINAL_DEF) $(PIPE_SPEF) &: $(PIPE_DIR)/final.sum
+	@mkdir -p $(PIPE_FINAL) $(PIPE_REPORTS) $(PIPE_LOGS)
+	@echo "pipe: $(notdir $(PIPE_FINAL_DEF))"
+	@env $(PIPE_ENV) STAGE_IN=$(PIPE_ROUTED) FINAL_DEF=$(PIPE_FINAL_DEF) FINAL_SPEF=$(PIPE_SPEF) \
+	    $(call run_pnr,flow/zt_pipe/final.tcl,$(PIPE_LOGS)/6_final.log)
+
+# The GDS is streamed from the final DEF with the kit's layer map and merged
+# with the cells' GDS. The depth macros have no GDS in the kit and stay empty.
+PIPE_KIT_PLATFORM = $(shell sed -n 's/^KIT_PLATFORM := //p' $(KIT_DIR)/kit.mk)
+PIPE_CELL_GDS     = $(foreach tag,$(PIPE_VT),$(PIPE_KIT_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(PIPE_DIR)/stream.sum: $(KIT_TCL) $(PIPE_FINAL_DEF) FORCE
+	$(call content_sum,flow/zt_pipe/stream.py $(KIT_TCL) $(PIPE_FINAL_DEF),"$(PIPE_VT)")
+
+$(PIPE_GDS): $(PIPE_DIR)/stream.sum
+	@echo "pipe: $(notdir $@)"
+	@klayout -zz -r flow/zt_pipe/stream.py -rd design=zt_pipe -rd def_file=$(PIPE_FINAL_DEF) \
+	    -rd tech_file=$(PIPE_KIT_PLATFORM)/KLayout/asap7.lyt -rd lefs="$(PIPE_CHECK_LEFS)" \
+	    -rd gds="$(PIPE_CELL_GDS)" -rd allow_empty='fakeram.*' -rd out=$@ \
+	    > $(PIPE_LOGS)/6_stream.log 2>&1 || { tail -n 30 $(PIPE_LOGS)/6_stream.log; exit 1; }
+
+$(PIPE_DIR)/routed_picture.sum: $(KIT_TCL) $(PIPE_FINAL_DEF) FORCE
+	$(call content_sum,flow/zt_pipe/picture.tcl $(KIT_TCL) $(PIPE_FINAL_DEF),"$(PIPE_VT)")
+
+$(PIPE_ROUTED_PICTURE): $(PIPE_DIR)/routed_picture.sum
+	@echo "pipe: $(notdir $@)"
+	@env KIT_TCL=$(KIT_TCL) PIPE_VT="$(PIPE_VT)" PLACED_DEF=$(abspath $(PIPE_FINAL_DEF)) PICTURE=$(abspath $@) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit \
+	    flow/zt_pipe/picture.tcl > $(PIPE_LOGS)/routed_picture.log 2>&1 \
+	    || { tail -n 30 $(PIPE_LOGS)/routed_picture.log; exit 1; }
+
+# Sign-off of the routed pipe. It reads the final DEF and GDS and extracts
+# the parasitics itself. Only one whole run at a time fits the machine.
+signoff-pipe: $(PIPE_FINAL_DEF) $(PIPE_GDS)
+	$(SIGNOFF) run signoff/zt_pipe.toml --out $(BUILD)/signoff/zt_pipe -j $(THREADS)
+
+# ----------------------------------------------------------------------------
 # Top level
 # ----------------------------------------------------------------------------
 -include flow/zt_slice.mk
+
+
+# ----------------------------------------------------------------------------
+# Ordering models, outside CI
+# ----------------------------------------------------------------------------
+.PHONY: model
+model:
+	$(MAKE) --no-print-directory -C model/murphi BUILD_DIR=$(abspath $(BUILD))/model
+	$(PYTHON) model/zt_model.py --check
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -170,10 +251,19 @@ $(PIPE_PICTURE): $(PIPE_DIR)/picture.sum
 SIGNOFF := signoff
 CI_DIR  := $(BUILD)/ci
 
-.PHONY: ci
+.PHONY: ci ci-function ci-flow
 ci:
-	$(SIGNOFF) run signoff/zt_pipe.toml --only lock,design,bench --out $(CI_DIR)/zt_pipe.function
-	$(SIGNOFF) run signoff/zt_slice.toml --only lock,design,bench --out $(CI_DIR)/zt_slice.function
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+
+# Function checks of both levels, mutants included, on eight cores
+CI_CORES := 8
+
+ci-function:
+	$(SIGNOFF) run signoff/zt_pipe.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/zt_pipe.function
+	$(SIGNOFF) run signoff/zt_slice.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/zt_slice.function
+
+# The pipe through global placement, its checks, and both levels' early runs
+ci-flow:
 	$(MAKE) --no-print-directory place-pipe
 	$(MAKE) --no-print-directory check-floorplan-pipe
 	$(MAKE) --no-print-directory equiv-pipe

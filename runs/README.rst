@@ -24,4 +24,14 @@ No.  Record                   Commit   Stage reached     WNS (ps)   TNS (ps)    
      slice                             (32-tile pipe)                                                       140.40 um
 4    Pipe placement at 16     51883ef  pipe placement    +45.7      0            +23.1     --        --     die 147.37 x 92.88
      tiles                                                                                                  um, 59.4% used
+5    Slice placement and the  db328d2  slice placement   -179.1     -5,494       --        --        --     die 698.06 x 143.10
+     hub                                                                                                    um
+6    Slice placement and the  88981aa  slice placement   +17.8      0            --        --        --     die 701.46 x 143.10
+     hub                                                                                                    um, hub 23.4% used
+7    Pipe clock tree,         4dde4f2  pipe sign-off     +30.2      0            +17.7     0         0      die 147.37 x 92.88
+     routing and sign-off              (clock slew                                                          um, 63.0% used
+                                       failed)
+8    Pipe clock tree,         4dde4f2  pipe sign-off     +23.0      0            +16.9     0         0      die 147.37 x 92.88
+     routing and sign-off              (RTL items                                                           um, 63.5% used
+                                       failed)
 ===  =======================  =======  ================  =========  ===========  ========  ========  =====  ====================

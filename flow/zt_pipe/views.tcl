@@ -18,6 +18,10 @@ foreach name $kit(macros) {
 }
 read_db $::env(STAGE_IN)
 
+# A routed pipe is timed through its tree with the extracted parasitics.
+set routed [info exists ::env(VIEW_SPEF)]
+set ::clock_tree_built $routed
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
@@ -43,5 +47,10 @@ source $kit(set_rc)
 # ----------------------------------------------------------------------------
 # View
 # ----------------------------------------------------------------------------
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(VIEW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -library_name [file rootname [file tail $view]] $view
