@@ -272,17 +272,17 @@ module zt_ctl_core (
   // Checks
   // ==========================================================================
 `ifndef SYNTHESIS
-  // The checks wait for the first reset, because a simulation may start
-  // in any state.
-  bit checks_armed = 1'b0;
+  // The checks wait for a reset of four cycles. A simulation may start in
+  // any state, and the reset registers can then show a short false reset.
+  int unsigned reset_cycles = 0;
 
   always @(posedge clk) begin
-    if (!reset_n)
-      checks_armed <= 1'b1;
+    if (reset_cycles < 4)
+      reset_cycles <= reset_n ? 0 : reset_cycles + 1;
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n && checks_armed) begin
+    if (reset_n && reset_cycles == 4) begin
       assert (!(outstanding == 12'd0 && (delivered_q != 2'd0)))
         else $error("more pass masks delivered than quads accepted");
     end

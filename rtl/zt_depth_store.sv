@@ -161,17 +161,17 @@ module zt_depth_store #(
 
   // Checks
 `ifndef SYNTHESIS
-  // The checks wait for the first reset, because a simulation may start
-  // in any state.
-  bit checks_armed = 1'b0;
+  // The checks wait for a reset of four cycles. A simulation may start in
+  // any state, and the reset registers can then show a short false reset.
+  int unsigned reset_cycles = 0;
 
   always @(posedge clk) begin
-    if (!rst_n)
-      checks_armed <= 1'b1;
+    if (reset_cycles < 4)
+      reset_cycles <= rst_n ? 0 : reset_cycles + 1;
   end
 
   always @(posedge clk) begin
-    if (rst_n && !scan_en && checks_armed) begin
+    if (rst_n && !scan_en && reset_cycles == 4) begin
       assert ($onehot0(read_direct | read_commit));
       assert (!((read_direct != '0) && (read_commit != '0)));
       for (int b = 0; b < BANKS; b++) begin
