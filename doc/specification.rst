@@ -533,8 +533,12 @@ commit bus, 144 bits      depth 128, tile slot 5, position 4, mask 4, function 3
 
 The sizes of the credit pools are the receiving queue depths: the pipe input
 FIFO holds 8 quads, the hub decision queue 8 decisions, the pipe commit queue 4
-commits, the hub pass-mask queue 4 records, the hub write-back buffer 4 beats
-and the pipe fill buffer 4 beats.
+commits, the hub pass-mask queue 8 records, the hub write-back buffer 4 beats
+and the pipe fill buffer 4 beats. Each pipe's own pass-mask queue holds 16
+records. It absorbs the burst of commit results that follows a commit
+sequencer held by macro writes, because at two quads a cycle ``cb_`` has no
+spare slot to drain a backlog; with 8 records such bursts stopped the early
+test and then ``qin_ready`` on 13 of 30 workload seeds.
 
 8 Floorplan
 ===========

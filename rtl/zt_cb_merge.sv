@@ -30,7 +30,7 @@ module zt_cb_merge #(
   // Sizes
   // ==========================================================================
   // The pass-mask queue matches the pipe's credit pool.
-  localparam int PM_SLOTS = 4;
+  localparam int PM_SLOTS = 8;
 
   // ==========================================================================
   // Pass-mask queues

@@ -3,8 +3,12 @@
 // ============================================================================
 
 module zt_pass_mask #(
-  parameter int DEPTH = 8,
-  parameter int CREDITS = 4
+  // Sized for the burst of commit results that follows a held commit
+  // sequencer. At 2 quads a cycle cb_ has no spare slot to drain it, so a
+  // smaller queue stops the early test and then qin_ready. The hub's lane
+  // slots match CREDITS.
+  parameter int DEPTH = 16,
+  parameter int CREDITS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
