@@ -318,7 +318,9 @@ A new slot starts with an empty bound (minimum +inf, maximum -inf, flag clear)
 and with early reject disabled. Quads that hit the slot before its fill
 completes widen that bound. When the fill completes, the bound is widened by
 the minimum, maximum and NaN flag of the filled data, and early reject is
-enabled for the slot. The bound never narrows while the tile stays cached.
+enabled for the slot. The bound never narrows while the tile stays cached, and
+it is never wider than these rules give: after a fill it is exactly the
+filled data's minimum and maximum widened by the quads since the miss.
 
 4.4 Early test
 --------------

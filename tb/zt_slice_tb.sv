@@ -538,8 +538,9 @@ module zt_slice_tb;
       fail($sformatf("quad %0d: early reject not taken (notice mask %b, function %0d, export %0d)",
                      qid, mask, t.stim.quad.func, t.stim.quad.mode));
     if (t.stim.check == CHECK_NO_REJECT && mask != t.stim.quad.cov)
-      fail($sformatf("quad %0d: early reject taken with early test off (notice mask %b, coverage %b)",
-                     qid, mask, t.stim.quad.cov));
+      fail($sformatf("quad %0d: early reject taken where the tile bound allows a pass (notice mask %b, coverage %b, tile %0h, function %0d, export %0d, z %08h)",
+                     qid, mask, t.stim.quad.cov, t.stim.quad.tile, t.stim.quad.func, t.stim.quad.mode,
+                     t.stim.quad.depth[31:0]));
 
     if (mask == 4'd0) begin
       if (tag != 12'd0)
@@ -1908,6 +1909,111 @@ module zt_slice_tb;
     return word;
   endfunction
 
+  localparam int RANK_ORDERS [6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+
+  // Four depths whose keys share bytes 3 and 2, so byte 1 decides every
+  // compare of the quad range, with the lowest or highest on a chosen pixel.
+  // The extreme gets byte 0 all ones, so a select bit stuck at 0 moves the edge.
+  function automatic logic [127:0] ranked_depths(logic [31:0] base, int extreme, bit highest);
+    logic [127:0] word;
+    int           order;
+    int           other;
+    int           rank;
+    order = gen_range(0, 5);
+    other = 0;
+    for (int i = 0; i < 4; i++) begin
+      if (i == extreme) begin
+        rank = highest ? 3 : 0;
+        word[32*i +: 32] = base + 32'(rank * 'h400) + 32'h0ff;
+      end else begin
+        rank = RANK_ORDERS[order][other] + (highest ? 0 : 1);
+        other++;
+        word[32*i +: 32] = base + 32'(rank * 'h400) + 32'(gen_range(0, 255));
+      end
+    end
+    return word;
+  endfunction
+
+  // Bound edges with the extreme of a writer on each pixel in turn. Each
+  // tile gets one writer per side, and probes on and just inside each edge
+  // whose notice masks the early-test rules fully determine.
+  task automatic bound_edges();
+    logic [29:0]  tile;
+    logic [39:0]  tile_addr;
+    logic [127:0] word;
+    logic [127:0] low_depths;
+    logic [127:0] high_depths;
+    logic [31:0]  value;
+    logic [31:0]  bound_min;
+    logic [31:0]  bound_max;
+    logic [31:0]  rejects_before;
+    logic [31:0]  rejects_after;
+    int           must_reject;
+
+    // Fresh tiles, one per pixel position in every pipe
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 4; k++)
+        offer_quad(make_quad(tile_in_pipe(p, 90 + k), 0, 4'hf, 7, 1'b0, 0, same_depths(F_0_5)));
+    offer_end();
+    wait_offers_taken();
+    wait_drain();
+    wait_l2_idle();
+    wait_cycles(20);
+    axi_read(REG_REJECTS, rejects_before);
+
+    must_reject = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        tile = tile_in_pipe(p, 90 + k);
+        tile_addr = tile_address(tile);
+
+        // Bound of the filled data
+        bound_min = F_POS_INF;
+        bound_max = F_NEG_INF;
+        for (int pos = 0; pos < 16; pos++) begin
+          word = l2_quad(tile_addr + {32'd0, 4'(pos), 4'h0});
+          for (int i = 0; i < 4; i++) begin
+            value = word[32*i +: 32];
+            if (d32_key(value) < d32_key(bound_min))
+              bound_min = value;
+            if (d32_key(value) > d32_key(bound_max))
+              bound_max = value;
+          end
+        end
+
+        // Less-equal writer below the data, greater-equal writer above it
+        low_depths = ranked_depths(32'h3ec0_0000, k, 1'b0);
+        high_depths = ranked_depths(32'h3f60_0000, k, 1'b1);
+        offer_quad(make_quad(tile, 1, 4'hf, 3, 1'b1, 0, low_depths));
+        offer_quad(make_quad(tile, 2, 4'hf, 6, 1'b1, 0, high_depths));
+        for (int i = 0; i < 4; i++) begin
+          if (d32_key(low_depths[32*i +: 32]) < d32_key(bound_min))
+            bound_min = low_depths[32*i +: 32];
+          if (d32_key(high_depths[32*i +: 32]) > d32_key(bound_max))
+            bound_max = high_depths[32*i +: 32];
+        end
+        if (bound_min != low_depths[32*k +: 32] || bound_max != high_depths[32*k +: 32])
+          fail($sformatf("bench error: writer extremes of tile %0h do not set its bound", tile));
+
+        // Greater with a less-equal export is rejected when z <= minimum,
+        // less with a greater-equal export when z >= maximum
+        offer_quad(make_quad(tile, 3, 4'hf, 4, 1'b0, 2, same_depths(bound_min), 1'b0, CHECK_REJECT));
+        offer_quad(make_quad(tile, 4, 4'hf, 4, 1'b0, 2, same_depths(d32_step(bound_min, 1)), 1'b0, CHECK_NO_REJECT));
+        offer_quad(make_quad(tile, 5, 4'hf, 1, 1'b0, 1, same_depths(bound_max), 1'b0, CHECK_REJECT));
+        offer_quad(make_quad(tile, 6, 4'hf, 1, 1'b0, 1, same_depths(d32_step(bound_max, -1)), 1'b0, CHECK_NO_REJECT));
+        must_reject += 2;
+      end
+    end
+    offer_end();
+    wait_offers_taken();
+    wait_drain();
+    wait_cycles(10);
+    axi_read(REG_REJECTS, rejects_after);
+    if (rejects_after - rejects_before != must_reject)
+      fail($sformatf("REJECTS rose by %0d over the bound edge probes, expected %0d",
+                     rejects_after - rejects_before, must_reject));
+  endtask
+
   task automatic run_bounds();
     stim_t        writer [4][WRITERS];
     logic [29:0]  tile;
@@ -1925,6 +2031,8 @@ module zt_slice_tb;
     int           filler;
 
     live_partial_pct = 0;
+    bound_edges();
+    flush();
 
     // Fresh tiles, filled with data in [0.5, 0.75) and then left alone
     for (int w = 0; w < WRITERS; w++)
