@@ -32,7 +32,7 @@ R2    high      A victim is taken while a direct quad or    Busy count per slot 
                 write, so the tile is written back without  and busy counts of zero and no fill or
                 that depth, which then lands in the new     write-back in progress (section 5.2).
                 tile's slot.
-R3    high      Bound [0.5, 0.9]; an export quad with       An export quad widens its declared side     ``test=functions``; Python model
+R3    high      Bound [0.5, 0.9]; an export quad with       An export quad widens its declared side     ``test=bounds``; Python model
                 greater-equal and function less only opens  with its interpolated depths and opens the  self-check
                 the maximum; the shader exports 0.3, which  other side; any opens both (section 4.3).
                 is written; a later greater quad at 0.4 is

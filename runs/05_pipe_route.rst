@@ -123,7 +123,16 @@ stock blocks break too), lvs, ir, equiv and mutants (86.7%). The second run
 was made with ``--record``, which wrote the pipe's figures to
 ``runs/signoff.csv``.
 
-5 Not done
+5 Answer
+========
+
+Both failures are answered in commit 2b5645f: the unread bit is listed under
+``[[allow]]`` with its reason, and every assertion block of the RTL now waits
+for the first reset, which a Verilator run of the testbench from all ones
+(``+verilator+rand+reset+1``) then passed. No whole sign-off run has been made
+since.
+
+6 Not done
 ==========
 
 The fakeram timing views are typical only, so slack on paths through the

@@ -11,7 +11,8 @@ ideal clocks and placement parasitics, and the SRAM timing rests on the
 kit's typical-only views, so their slack is an estimate. A dash marks a
 figure that the stage does not give.
 
-The runs are listed below in the order they were made.
+The runs are listed below in the order they were made. Hold is the worst
+over the SS and FF corners.
 
 ===  =======================  =======  ================  =========  ===========  ========  ========  =====  ====================
 No.  Record                   Commit   Stage reached     WNS (ps)   TNS (ps)     Hold      Overflow  DRC    Area
@@ -28,10 +29,10 @@ No.  Record                   Commit   Stage reached     WNS (ps)   TNS (ps)    
      hub                                                                                                    um
 6    Slice placement and the  88981aa  slice placement   +17.8      0            --        --        --     die 701.46 x 143.10
      hub                                                                                                    um, hub 23.4% used
-7    Pipe clock tree,         4dde4f2  pipe sign-off     +30.2      0            +17.7     0         0      die 147.37 x 92.88
+7    Pipe clock tree,         4dde4f2  pipe sign-off     +30.2      0            +6.7      0         0      die 147.37 x 92.88
      routing and sign-off              (clock slew                                                          um, 63.0% used
                                        failed)
-8    Pipe clock tree,         4dde4f2  pipe sign-off     +23.0      0            +16.9     0         0      die 147.37 x 92.88
+8    Pipe clock tree,         4dde4f2  pipe sign-off     +23.0      0            +7.1      0         0      die 147.37 x 92.88
      routing and sign-off              (RTL items                                                           um, 63.5% used
                                        failed)
 ===  =======================  =======  ================  =========  ===========  ========  ========  =====  ====================
