@@ -75,18 +75,13 @@ foreach name $rob_macros {
 }
 
 # Standard cells. Synthesis keeps the unit's name on registers and macros
-# only, so the units are anchored by their registers, and the logic between
-# them follows in placement. The register block, which holds the register
-# file and the core-side counters and flush sequencer, is kept apart. The
-# top's own registers (core reset and the register block crossings) are
-# found as sequential cells outside every unit.
+# only. The register block's registers, which hold the register file and the
+# core-side counters and flush sequencer, are kept apart by name.
 set regs_patterns {}
 foreach unit $::env(SLICE_REGS) {
     lappend regs_patterns "$unit\[./\]*"
 }
 set regs_cells {}
-set unit_cells {}
-set top_registers {}
 set regs_area  0.0
 set logic_area 0.0
 foreach inst [$block getInsts] {
@@ -105,77 +100,37 @@ foreach inst [$block getInsts] {
         set regs_area [expr {$regs_area + $area}]
     } else {
         set logic_area [expr {$logic_area + $area}]
-        if {[regexp {^u_[^./]+[./]} $name]} {
-            lappend unit_cells $inst
-        } elseif {[$master isSequential]} {
-            lappend top_registers $inst
-        }
     }
 }
 if {![llength $regs_cells]} {
     error "floorplan: no cells of $::env(SLICE_REGS) in the netlist"
 }
 
-# Registers that launch or catch a strip bus are left out of the anchors, so
-# that placement can set them between the hub and the far pipe. They are
-# found as those within three gates of a pipe pin; wide nets such as clocks
-# and enables are not followed.
-proc reaches_pipe {inst direction depth} {
-    foreach iterm [$inst getITerms] {
-        if {$direction eq "out" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getITermCount] > 32} continue
-        foreach other [$net getITerms] {
-            if {$direction eq "out" ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
-            set next   [$other getInst]
-            set master [$next getMaster]
-            if {[$master getName] eq "zt_pipe"} {
-                return 1
-            }
-            if {$depth > 1 && ![$master isBlock] && ![$master isSequential]} {
-                if {[reaches_pipe $next $direction [expr {$depth - 1}]]} {
-                    return 1
-                }
-            }
-        }
-    }
-    return 0
-}
-
-set anchors {}
-set bus_registers 0
-foreach inst $unit_cells {
-    if {[reaches_pipe $inst out 3] || [reaches_pipe $inst in 3]} {
-        incr bus_registers
-    } else {
-        lappend anchors $inst
-    }
-}
-# The top's registers stand beside the rst_n pin and the hub's ends of the
-# crossings, whether or not they drive a pipe.
-lappend anchors {*}$top_registers
-puts "floorplan: [llength $anchors] hub anchors ([llength $top_registers] top registers), $bus_registers bus registers left free"
-
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
 # Outline with the 16-tile pipe, whose view is 147.366 x 92.88 um:
-#   pipes and channels  4 x 147.366 + 3 x 11.994 = 625.45 um
-#   height              19.968 south + 92.88 pipe + 30.252 north = 143.10 um
-#   hub                 16.72 ROB column + 2.0 halo + 3,852 um2 of top logic
-#                       at half density over 143.10 um = 72.61 um
-#   die                 698.06 x 143.10 um, aspect ratio 4.88
+#   pipes and channels  4 x 147.366 + 3 x 11.898 = 625.16 um
+#   height              29.952 south + 92.88 pipe + 50.238 north = 173.07 um
+#   hub                 16.72 ROB column + 2.0 halo + 4,095 um2 of top logic
+#                       at half density over 173.07 um = 66.10 um
+#   die                 691.25 x 173.07 um, aspect ratio 4.0
 # The strips carry the long buses, about 820 wires in the north and 600 in
-# the south, on the horizontal layers M4 and M6 at 36 tracks per um. At 30
-# and 20 um they fill about 75% and 82% of those tracks.
+# the south. At 30 and 20 um, where the buses alone would fill about 75% and
+# 82% of the M4 and M6 tracks, global routing overflowed along both strips
+# once repeaters, bus gates and the top's own logic joined them. At 40 and
+# 28 um the distribution bus still detoured to 2.7 times its length, and
+# setup missed by 268 ps after repair at global route. At 50 and 30 um the
+# same repair leaves under 5 ps.
 set channel_max  12.0
-set north_target 30.0
-set south_target 20.0
+set north_target 50.0
+set south_target 30.0
 set halo         2.0
 
-# Blocks stand on the top's track grid, x on the M5 pitch and y on the common
-# pitch of M4 and M6, so that their pins meet the top's tracks.
-set x_grid 0.048
+# Blocks stand on the top's track grid, x on the common pitch of M3 and M5
+# (0.036 and 0.048 um), where the pipe's pins are, and y on the common pitch
+# of M4 and M6, so that their pins meet the top's tracks.
+set x_grid 0.144
 set y_grid 0.192
 set south_strip [expr {round($south_target / $y_grid) * $y_grid}]
 set die_height  [expr {ceil(($south_strip + $pipe_height + $north_target) / $row_height) * $row_height}]
@@ -196,9 +151,12 @@ foreach index {1 2 3} {
 set hub_x     [expr {[lindex $pipe_x end] + $pipe_width}]
 set die_width [expr {ceil(($hub_x + $hub_width) / $site_width) * $site_width}]
 
+# The core leaves one row free along the north and south edges. The grid's
+# via stacks on the outermost rails would otherwise stand on the M5 pins of
+# those edges, which the router reported as shorts.
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] \
     -site $kit(site)
 source $kit(tracks)
 
@@ -269,22 +227,20 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # Regions
 # ----------------------------------------------------------------------------
 # The register block goes to the west end of the south strip, beside the AXI
-# pins, and the anchors of the other units to the hub. Logic, bus registers
-# and buffers join neither, so bus trees and repeaters are free to stand in
-# the strips.
+# pins. The hub's units get no region. A hub region that held only the
+# units' registers was dropped, because the placer keeps every cell out of a
+# region that it does not belong to: the logic between those registers was
+# pushed out over u_pipe3 and split between the strips, 100 um apart. Without
+# it, placement spreads the hub's logic along the strips west of the ROB
+# column, and the hub rows stay nearly empty.
 set regs_height [expr {$south_strip - $halo}]
 set regs_width  [expr {ceil($regs_area / $density / $regs_height / $site_width) * $site_width}]
 
-proc make_region {name box cells} {
-    upvar #0 block block dbu dbu
-    set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
-    foreach inst $cells {
-        $region addInst $inst
-    }
+set regs_region [odb::dbRegion_create $block regs]
+odb::dbBox_create $regs_region 0 0 [expr {round($regs_width * $dbu)}] [expr {round($regs_height * $dbu)}]
+foreach inst $regs_cells {
+    $regs_region addInst $inst
 }
-make_region regs [list 0 0 $regs_width $regs_height] $regs_cells
-make_region hub  [list [expr {$hub_x + $halo}] 0 $die_width $die_height] $anchors
 
 # ----------------------------------------------------------------------------
 # Pins

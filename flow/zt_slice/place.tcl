@@ -8,6 +8,7 @@ set reports $::env(REPORT_DIR)
 # Design
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] regions.tcl]
 read_db $::env(STAGE_IN)
 read_sdc $::env(SLICE_SDC)
 source $kit(set_rc)
@@ -23,13 +24,25 @@ set_dont_use {
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# The run starts from the first placement, whose places gave the chain order.
 global_placement -timing_driven -density 0.6
+
+# From here on scan_en is free, so that it gets a buffer tree of its own and
+# the shift paths get hold repair. It stays constant during global placement,
+# because the timing-driven weights would otherwise pull every flop towards
+# its one large net. It takes the budget of rst_n, and the sign-off modes hold
+# it by case analysis.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 100 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0   [get_ports scan_en]
+
 estimate_parasitics -placement
 repair_design
 
 # Setup repair with ideal clocks, so that the long buses are judged with their
 # repeaters sized before the clock tree is built.
 repair_timing -setup
+join_regions
 detailed_placement
 check_placement -verbose
 

@@ -1,0 +1,75 @@
+# ============================================================================
+# corners.tcl  Both corners' views, design and constraints
+# ============================================================================
+
+source $::env(KIT_TCL)
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Slow and fast corners
+# ----------------------------------------------------------------------------
+# Hold is repaired and judged at both corners in one session. The ROB macros
+# have a typical view only, which serves both corners under the 10% derate of
+# the constraints. Each pipe is timed by its own view of the corner.
+define_corners slow fast
+foreach corner {slow fast} kit_corner {SS FF} pipe_view [list $::env(PIPE_LIB) $::env(PIPE_LIB_FAST)] {
+    foreach tag $::env(SLICE_VT) {
+        foreach library $kit(libs,$kit_corner,$tag) {
+            read_liberty -corner $corner $library
+        }
+    }
+    foreach name $kit(macros) {
+        read_liberty -corner $corner $kit(macro_lib,$name)
+    }
+    read_liberty -corner $corner $pipe_view
+}
+
+read_db $::env(STAGE_IN)
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The caller sets clock_tree_built once the tree stands, so that the port
+# budgets count from the registers' mean arrival at each corner.
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+
+proc read_constraints {sdc} {
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $sdc} result]
+    set messages [sta::redirect_string_end]
+    puts -nonewline $messages
+    if {$failed} {
+        error "corners: $sdc: $result"
+    }
+    set unmatched_pattern {^.*\y(?:not found|no matching)\y.*$}
+    if {[regexp -line $unmatched_pattern $messages first]} {
+        error "corners: $sdc names objects that do not exist, first: $first"
+    }
+
+    # The layout leaves scan_en free, so that the shift paths between scan
+    # flops get hold repair. It is held constant in both sign-off modes, so
+    # its own tree is timed for hold only. Each pipe spends most of the cycle
+    # on scan_en inside, which no top budget at 1 GHz would leave it.
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk] -max 100 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk] -min 0   [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+read_constraints $::env(SLICE_SDC)
+
+# ----------------------------------------------------------------------------
+# Wire values and cell choice
+# ----------------------------------------------------------------------------
+# The platform prices clock wires at 51 ohm/um, while M5, where the trunks
+# run, has 19.
+source $kit(set_rc)
+set_wire_rc -clock -layer M5
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}

@@ -1,0 +1,98 @@
+# ============================================================================
+# route.tcl  Global and detailed routing and fill of the slice
+# ============================================================================
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] figures.tcl]
+
+set block   [ord::get_db_block]
+set reports $::env(REPORT_DIR)
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+# The top routes on M2 to M7. M8 and M9 carry the supply mesh only, and the
+# pipes' abstracts close M1 to M6 over their outlines, so M7 is the only
+# layer that crosses a pipe. Clock nets keep to M4 and up.
+# The strips carry every long bus, so the tracks are reserved sparingly: at
+# 0.25, as in the pipes, global routing overflowed along both strips.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.15
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Without -allow_congestion the router stops on any overflow that is left.
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+write_figures $reports/global_route_figures.rpt
+
+# ----------------------------------------------------------------------------
+# Repair on the global routes
+# ----------------------------------------------------------------------------
+# The routes change the wires that the repair at the tree assumed. Any miss
+# at either corner is repaired here, before the detailed route. The bus
+# repeaters move the routes of their neighbours, so a second round follows
+# when the first leaves a miss.
+set setup_margin 5
+set hold_margin  10
+foreach round {1 2} {
+    set setup_wns [sta::worst_slack -max -corner slow]
+    set hold_wns  [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+    puts [format "route: at global route, round %d, setup %.1f ps, hold %.1f ps" $round $setup_wns $hold_wns]
+    if {$setup_wns >= $setup_margin && $hold_wns >= $hold_margin} break
+
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    join_regions
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_$round.rpt
+    estimate_parasitics -global_routing
+    write_figures $reports/global_route_repaired_figures_$round.rpt
+}
+
+# Detailed routing starts only when timing is nearly met, because a miss
+# found after it costs another route. The bound is wider than the pipe's,
+# because the ROB head path keeps a miss of about 20 ps under the global
+# routes, and extracted setup on this kit has come out 20 to 45 ps better
+# than the global-route estimate.
+set nearly_met -30
+set setup_wns [sta::worst_slack -max -corner slow]
+set hold_wns  [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+if {$setup_wns < $nearly_met || $hold_wns < $nearly_met} {
+    error [format "route: timing not met at global route (setup %.1f ps, hold %.1f ps)" $setup_wns $hold_wns]
+}
+
+report_checks -path_delay max -corner slow -group_path_count 5 \
+    -format full_clock_expanded                          > $reports/global_route_setup_paths.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $reports/route_drc.rpt -verbose 1
+
+# ASAP7 has no antenna rules, so this must find nothing. It runs anyway, to
+# catch a technology file that gains them.
+set antenna_violations [check_antennas -report_file $reports/route_antennas.rpt]
+puts "route: $antenna_violations antenna violations"
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fillers only, of every Vt in use, because a row segment takes the
+# implant of its neighbours. Decaps placed after routing can break spacing to
+# the wires.
+set fillers {}
+foreach tag $::env(SLICE_VT) {
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def
