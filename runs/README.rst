@@ -35,4 +35,9 @@ No.  Record                   Commit   Stage reached     WNS (ps)   TNS (ps)    
 8    Pipe clock tree,         4dde4f2  pipe sign-off     +23.0      0            +7.1      0         0      die 147.37 x 92.88
      routing and sign-off              (RTL items                                                           um, 63.5% used
                                        failed)
+9    Slice clock trees and    88c39ef  slice global      --         --           --        258,000   --     die 701.46 x 143.10
+     routing (strips 30, 20)           route                                                                um
+10   Slice clock trees and    88c39ef  slice GDS         +43.6      0            +10.7     1,490     0      die 691.25 x 173.07
+     routing (strips 50, 30)                                                               (global          um, 3.99:1
+                                                                                           route)
 ===  =======================  =======  ================  =========  ===========  ========  ========  =====  ====================
