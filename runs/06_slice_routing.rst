@@ -107,7 +107,37 @@ views under a 10% derate, so it is an estimate. The ``clk`` register spread
 comes from the ROB's gated branches, whose registers arrive up to about
 55 ps after the mean, and from the ROB macros' clock pins.
 
-4 Open
+4 Sign-off
+==========
+
+``signoff run signoff/zt_slice.toml`` on this layout passed lock, size,
+design, equiv, coverage, bench, placement, crossings, rtl, power, electrical,
+parasitics, slack and corners. In ``func`` setup slack at SS was +49.0 ps,
+and hold slack +23.5 ps at SS and +10.3 ps at FF. The failing checks are
+listed below.
+
+===========  =========================================================
+Check        Finding
+===========  =========================================================
+structure    ``axi_bresp`` and ``axi_rresp`` are constant, and
+             ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]`` are unread, as
+             the interface specification says, with no allowance listed
+gatesim      the 12 runs on the synthesized netlist stop on the
+             ``u_pipe2.u_pass_mask`` queue check, from all three random
+             start states; the 12 runs on the final netlist pass
+mutants      24 of 30 caught, 80% against 85%
+lvs, drc     ``zt_pipe`` is not drawn as in its own GDS: the top and the
+             pipe each have a via cell ``VIA_VIA45_1_2_58_58``, drawn
+             differently, and the merge kept the top's in both, which
+             also gave 2,964 M4 markers inside the pipes
+grid, ir     no ``[power]`` sources in the configuration
+===========  =========================================================
+
+The GDS merge now renames the top's copy of a via cell that a pipe draws
+differently. The GDS streamed again from the same DEF holds the pipe's 190
+cells exactly as the pipe's own GDS, but drc and lvs were not run on it.
+
+5 Open
 ======
 
 The outline is 4.0:1 against the specified "about 5:1". The hub rows are

@@ -24,7 +24,9 @@ set_dont_use {
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# The run starts from the first placement, whose places gave the chain order.
+# The chains were ordered by the first placement, and the stitch keeps the
+# flops near their chain neighbours. This run starts afresh, because an
+# incremental run from those places left the ROB head path 67 ps worse.
 global_placement -timing_driven -density 0.6
 
 # From here on scan_en is free, so that it gets a buffer tree of its own and
