@@ -27,8 +27,9 @@ proc pin_arrival {pin corner} {
 
 # write_figures FILE writes one figure a line. Slack is in ps at the corner
 # named. Register arrivals include the ROB macros' clock pins, which the
-# sign-off helper counts as registers, and leave out the pipes, whose clock
-# pins follow. Cells exclude macros, blocks, taps, fillers and decaps.
+# arrival procedure of the sign-off SDC counts as registers, and leave out
+# the pipes, whose clock pins follow. Cells exclude macros, blocks, taps,
+# fillers and decaps.
 proc write_figures {file} {
     set block [ord::get_db_block]
     set rows {}
