@@ -110,11 +110,27 @@ comes from the ROB's gated branches, whose registers arrive up to about
 4 Sign-off
 ==========
 
-``signoff run signoff/zt_slice.toml`` on this layout passed lock, size,
-design, equiv, coverage, bench, placement, crossings, rtl, power, electrical,
-parasitics, slack and corners. In ``func`` setup slack at SS was +49.0 ps,
-and hold slack +23.5 ps at SS and +10.3 ps at FF. The failing checks are
-listed below.
+``signoff run signoff/zt_slice.toml`` on this layout gave SIGNOFF FAIL, with
+21 checks passed: lock, size, design, equiv, coverage, bench, placement,
+crossings, rtl, power, electrical, parasitics, slack, corners, exceptions,
+clocks, constrained, sdc, macros, routing and goals. Its figures are below.
+
+==================================  ===============
+Figure                              Value
+==================================  ===============
+Setup slack, ``func`` at SS (ps)    +49.0
+Hold slack at SS, FF (ps)           +23.5, +10.3
+Setup slack, ``shift`` at SS (ps)   +4,316
+``clk``, ``ctl_clk`` latency at SS  493.0, 473.6
+(ps)
+Same at FF (ps)                     303.6, 271.2
+Clock skew, port skew (ps)          66.4, 41.1
+Clock slew (ps)                     47.2
+Router markers                      0
+Power (mW)                          167.2
+==================================  ===============
+
+The failing checks are listed below.
 
 ===========  =========================================================
 Check        Finding
@@ -131,6 +147,8 @@ lvs, drc     ``zt_pipe`` is not drawn as in its own GDS: the top and the
              differently, and the merge kept the top's in both, which
              also gave 2,964 M4 markers inside the pipes
 grid, ir     no ``[power]`` sources in the configuration
+levels       the pipe's own run says FAIL, and the RTL has changed since
+record       no row for the slice in ``runs/signoff.csv``
 ===========  =========================================================
 
 The GDS merge now renames the top's copy of a via cell that a pipe draws

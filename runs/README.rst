@@ -40,4 +40,7 @@ No.  Record                   Commit   Stage reached     WNS (ps)   TNS (ps)    
 10   Slice clock trees and    88c39ef  slice GDS         +43.6      0            +10.7     1,490     0      die 691.25 x 173.07
      routing (strips 50, 30)                                                               (global          um, 3.99:1
                                                                                            route)
+11   Slice clock trees and    88c39ef  slice sign-off    +49.0      0            +10.3     1,490     0      die 691.25 x 173.07
+     routing (sign-off)                (drc, lvs and                                                        um, 53.9% used
+                                       grid failed)
 ===  =======================  =======  ================  =========  ===========  ========  ========  =====  ====================
