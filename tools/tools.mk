@@ -45,6 +45,20 @@ run_pnr = $(PNR) $(PNR_FLAGS) $(1) > $(2) 2>&1 \
 run_sim = $(SIM) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 \
     || { tail -n 30 $(4); exit 1; }
 
+# $(call run_gatesim,FILELIST,TOP,SEED,LOG,SECONDS) runs a testbench on a
+# routed netlist in four states, every flop starting at X. The cells' specify
+# blocks are left out, so the netlist runs at zero delay. A run still going
+# after SECONDS of wall time is stopped and fails. The end of the log is
+# printed whatever the result.
+GATESIM_FLAGS = -nospecify --threads $(THREADS) --build-threads $(THREADS)
+
+run_gatesim = status=0; \
+    timeout --kill-after=30 $(5) $(SIM) sim $(GATESIM_FLAGS) -f $(1) --top $(2) --seed $(3) \
+        > $(4) 2>&1 || status=$$?; \
+    tail -n 120 $(4); \
+    if [ $$status -eq 124 ]; then echo "simulation stopped after $(5) s"; fi; \
+    exit $$status
+
 run_equiv = $(EQUIV) --config $(1) > $(2) 2>&1 \
     || { tail -n 30 $(2); exit 1; }
 
