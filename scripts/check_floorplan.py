@@ -32,7 +32,7 @@ TARGETS = {
     "zt_slice": {
         "utilization": (0.30, 0.80),
         "top_layer": "M7",
-        "chains": 4,
+        "chains": 20,
         "macro": None,
         "macro_count": None,
         "edges": {
@@ -43,6 +43,7 @@ TARGETS = {
         },
         "flow": "flow/zt_slice/floorplan.tcl",
         "blocks": ["u_pipe0", "u_pipe1", "u_pipe2", "u_pipe3"],
+        "block_chains": 4,
         "channel_um": 12.0,
     },
 }
@@ -351,15 +352,28 @@ def check_chains(target, masters, components, pins, nets):
             break
         chain_count += 1
         length = 0
+        crossed = []
         steps = 0
         while steps < 200000:
             steps += 1
-            next_stop = find_next(net, index, loads, components, flops, net_of)
+            next_stop = find_next(net, index, loads, components, flops, net_of, set(target.get("blocks", [])))
             if next_stop is None:
                 fail(f"chain {index} breaks after {length} flops at net {net}")
                 break
             if next_stop[0] == "END":
                 break
+            if next_stop[0] == "BLOCK":
+                block, block_index = next_stop[1]
+                crossed.append(f"{block}/{block_index}")
+                if f"{block}/{block_index}" in seen:
+                    fail(f"chain {index} passes {block} chain {block_index} twice")
+                    break
+                seen.add(f"{block}/{block_index}")
+                net = net_of.get((block, f"scan_out[{block_index}]"))
+                if net is None:
+                    fail(f"chain {index} enters {block} chain {block_index} and does not leave it")
+                    break
+                continue
             inst = next_stop[0]
             if inst in seen:
                 fail(f"chain {index} passes {inst} twice")
@@ -370,7 +384,8 @@ def check_chains(target, masters, components, pins, nets):
             if net is None:
                 fail(f"chain {index} stops at {inst}/QN")
                 break
-        print(f"      chain {index}: {length} flops")
+        through = f" and {' '.join(crossed)}" if crossed else ""
+        print(f"      chain {index}: {length} flops{through}")
     if chain_count != target["chains"]:
         fail(f"{chain_count} scan chains, target {target['chains']}")
     else:
@@ -402,6 +417,13 @@ def check_chains(target, masters, components, pins, nets):
         fail(f"{unenabled} scan flops whose SE is not driven from scan_en through buffers or inverter pairs")
     elif flops:
         passed("every scan flop's SE is driven from scan_en")
+    blocks = target.get("blocks", [])
+    block_chains = {f"{block}/{j}" for block in blocks for j in range(target.get("block_chains", 0))}
+    unreached = block_chains - seen
+    if unreached:
+        fail(f"{len(unreached)} block chains reach no scan port, first {sorted(unreached)[0]}")
+    elif block_chains:
+        passed(f"all {len(block_chains)} block chains reach the scan ports")
     missing = flops - seen
     if missing:
         fail(f"{len(missing)} of {len(flops)} scan flops on no chain, first {sorted(missing)[0]}")
@@ -411,7 +433,7 @@ def check_chains(target, masters, components, pins, nets):
         fail("no scan flops in the design")
 
 
-def find_next(net, index, loads, components, flops, net_of):
+def find_next(net, index, loads, components, flops, net_of, blocks):
     # Search through buffers and inverters that repair put on the chain.
     frontier = [net]
     visited = set()
@@ -426,6 +448,9 @@ def find_next(net, index, loads, components, flops, net_of):
                 return ("END", None)
             if inst != "PIN" and inst in flops and pin == "SI":
                 return (inst, "QN")
+            block_pin = re.fullmatch(r"scan_in\[(\d+)\]", pin)
+            if inst != "PIN" and block_pin and inst in blocks:
+                return ("BLOCK", (inst, int(block_pin.group(1))))
             if inst != "PIN" and components[inst][0].startswith(("BUF", "INV", "HB", "CKINV")) and pin == "A":
                 buffered.append(net_of.get((inst, "Y")))
         frontier.extend(n for n in buffered if n)
