@@ -48,26 +48,26 @@ set macro_height [ord::dbu_to_microns [$macro getHeight]]
 # Outline from the slice's shape
 # ----------------------------------------------------------------------------
 # The slice is four pipes of die w x h in a row, three channels of at most
-# 12 um and a hub of 86 um, with a north strip of 30 um and a south strip of
-# 20 um along its length. At 5:1 that gives
+# 12 um and a hub of about 70 um, with a north strip of 50 um and a south
+# strip of 30 um along its length. At 5:1 that gives
 #
-#   4w + 3*12 + 86 = 5 (h + 30 + 20),  so  w = (5h + 128) / 4
+#   4w + 3*12 + 70 = 5 (h + 50 + 30),  so  w = (5h + 294) / 4
 #
 # and with the core area A (cells and macros at 52%) and the die margin m,
 #
 #   (w - 2m)(h - 2m) = A
 #
-# which is a quadratic in h. At 16 tiles (5,141 um2 of cells and four macros
-# of 361 um2, A = 12,665 um2) the pipe comes out at 147.4 x 92.9 um and the
-# slice at 711.5 x 142.9 um. The core height is rounded up to whole rows and
-# the width to whole sites.
+# which is a quadratic in h. At 16 tiles (A about 12,700 um2) the pipe comes
+# out at about 173 x 80 um and the slice at about 797 x 159 um. The core
+# height is rounded up to whole rows and the width to whole sites. The strips
+# and the hub are the slice floorplan's.
 set utilization  0.52
 set slice_ratio  5.0
 set pipes        4
 set channel      12.0
-set hub_width    86.0
-set north_strip  30.0
-set south_strip  20.0
+set hub_width    70.0
+set north_strip  50.0
+set south_strip  30.0
 
 # Gaps and margins of eight rows (2.16 um) are also whole M4 pitches (48 nm),
 # so the macros' M4 pins fall on routing tracks.

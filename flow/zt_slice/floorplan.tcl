@@ -109,12 +109,12 @@ if {![llength $regs_cells]} {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Outline with the 16-tile pipe, whose view is 147.366 x 92.88 um:
-#   pipes and channels  4 x 147.366 + 3 x 11.898 = 625.16 um
-#   height              29.952 south + 92.88 pipe + 50.238 north = 173.07 um
-#   hub                 16.72 ROB column + 2.0 halo + 4,095 um2 of top logic
-#                       at half density over 173.07 um = 66.10 um
-#   die                 691.25 x 173.07 um, aspect ratio 4.0
+# Outline with the 16-tile pipe, whose view is 172.962 x 80.19 um:
+#   pipes and channels  4 x 172.962 + 3 x 11.934 = 727.65 um
+#   height              29.952 south + 80.19 pipe + 50.238 north = 160.38 um
+#   hub                 16.72 ROB column + 2.0 halo + 4,244 um2 of top logic
+#                       at half density over 160.38 um = 71.66 um
+#   die                 799.31 x 160.38 um, aspect ratio 4.98
 # The strips carry the long buses, about 820 wires in the north and 600 in
 # the south. At 30 and 20 um, where the buses alone would fill about 75% and
 # 82% of the M4 and M6 tracks, global routing overflowed along both strips
@@ -256,8 +256,14 @@ proc port_names {patterns} {
     return $names
 }
 
-set_io_pin_constraint -pin_names [port_names {qin_* ntc_* xdr_*}] -region top:$hub_x-$die_width
-set_io_pin_constraint -pin_names [port_names l2_*] -region bottom:$hub_x-$die_width
+# The quad, notice, return and L2 pins stand in the middle of the north and
+# south edges, over the hub's logic, which placement gathers above the middle
+# pipes. At the east end, the distribution bus ran 730 um to u_pipe0, and
+# both it and the L2 response missed setup by up to 96 ps at global route.
+set bus_west [expr {$die_width / 2.0 - $hub_width / 2.0}]
+set bus_east [expr {$die_width / 2.0 + $hub_width / 2.0}]
+set_io_pin_constraint -pin_names [port_names {qin_* ntc_* xdr_*}] -region top:$bus_west-$bus_east
+set_io_pin_constraint -pin_names [port_names l2_*] -region bottom:$bus_west-$bus_east
 set_io_pin_constraint -pin_names [port_names {cb_* rst_n}] -region right:$cb_low-$die_height
 set_io_pin_constraint -pin_names [port_names {axi_* ctl_clk ctl_rst_n}] -region left:0-$south_strip
 
