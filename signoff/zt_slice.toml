@@ -1,7 +1,7 @@
 # ============================================================================
 # zt_slice.toml  Sign-off configuration of the depth-test slice
 # ============================================================================
-include = "signoff/zt_slice.limits.toml"
+include = ["signoff/zt_slice.limits.toml", "signoff/zt_slice.power.toml"]
 design = "designs/zt_slice.json"
 patience = 3
 

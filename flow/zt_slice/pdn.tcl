@@ -128,7 +128,14 @@ foreach row {-1 0 1} {
     }
 }
 
+# The feed points go to sign-off as a file of its own, which is committed
+# beside the configuration and compared with this one by make signoff.
 set toml [open $::env(REPORT_DIR)/power_sources.toml w]
+puts $toml "# [string repeat = 76]"
+puts $toml "# zt_slice.power.toml  Bump feed points of the slice grid"
+puts $toml "# [string repeat = 76]"
+puts $toml "# Written by flow/zt_slice/pdn.tcl from the power grid. Do not edit."
+puts $toml ""
 puts $toml "\[power\]"
 foreach net {VDD VSS} {
     puts $toml "sources.$net = \["
