@@ -166,6 +166,7 @@ PIPE_FINAL     := $(PIPE_DIR)/final
 PIPE_ROUTED    := $(PIPE_LAYOUT)/5_route.odb
 PIPE_FINAL_DEF := $(PIPE_FINAL)/zt_pipe.def
 PIPE_SPEF      := $(PIPE_FINAL)/zt_pipe.spef
+PIPE_FINAL_NETLIST := $(PIPE_FINAL)/zt_pipe.v
 PIPE_GDS       := $(PIPE_FINAL)/zt_pipe.gds
 PIPE_ROUTED_PICTURE := $(PIPE_REPORTS)/zt_pipe.routed.png
 
@@ -193,10 +194,11 @@ $(PIPE_ROUTED): $(PIPE_DIR)/route.sum
 	$(call pipe_stage,route,$(PIPE_LAYOUT)/4_cts.odb)
 
 # Extraction, timing at both corners, and the DEF that sign-off reads
-$(PIPE_FINAL_DEF) $(PIPE_SPEF) &: $(PIPE_DIR)/final.sum
+$(PIPE_FINAL_DEF) $(PIPE_SPEF) $(PIPE_FINAL_NETLIST) &: $(PIPE_DIR)/final.sum
 	@mkdir -p $(PIPE_FINAL) $(PIPE_REPORTS) $(PIPE_LOGS)
 	@echo "pipe: $(notdir $(PIPE_FINAL_DEF))"
 	@env $(PIPE_ENV) STAGE_IN=$(PIPE_ROUTED) FINAL_DEF=$(PIPE_FINAL_DEF) FINAL_SPEF=$(PIPE_SPEF) \
+	    FINAL_NETLIST=$(PIPE_FINAL_NETLIST) \
 	    $(call run_pnr,flow/zt_pipe/final.tcl,$(PIPE_LOGS)/6_final.log)
 
 # The GDS is streamed from the final DEF with the kit's layer map and merged
@@ -227,13 +229,74 @@ $(PIPE_ROUTED_PICTURE): $(PIPE_DIR)/routed_picture.sum
 # Sign-off of the routed pipe. It reads the final DEF and GDS and extracts
 # the parasitics itself. Only one whole run at a time fits the machine.
 signoff-pipe: $(PIPE_FINAL_DEF) $(PIPE_GDS)
-	$(SIGNOFF) run signoff/zt_pipe.toml --out $(BUILD)/signoff/zt_pipe -j $(THREADS)
+	$(SIGNOFF) run signoff/zt_pipe.toml --out $(BUILD)/signoff/zt_pipe -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # ----------------------------------------------------------------------------
 # Top level
 # ----------------------------------------------------------------------------
 -include flow/zt_slice.mk
 
+# ----------------------------------------------------------------------------
+# Own checks of the routed levels
+# ----------------------------------------------------------------------------
+include flow/checks.mk
+include flow/checks_timing.mk
+
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each level's routed GDS, netlist, parasitics and constraints by mode, and
+# the pipe's abstract and timing views, gathered in one folder a level.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: final-pipe pipe-views final-slice
+	@mkdir -p $(HANDOFF)/zt_pipe $(HANDOFF)/zt_slice
+	@cp $(PIPE_GDS) $(PIPE_FINAL_NETLIST) $(PIPE_SPEF) $(PIPE_LEF) $(PIPE_LIBS) \
+	    sdc/zt_pipe.func.sdc sdc/zt_pipe.shift.sdc $(HANDOFF)/zt_pipe/
+	@cp $(SLICE_GDS) $(SLICE_FINAL_NETLIST) $(SLICE_SPEF) \
+	    sdc/zt_slice.func.sdc sdc/zt_slice.shift.sdc $(HANDOFF)/zt_slice/
+	@ls $(HANDOFF)/zt_pipe $(HANDOFF)/zt_slice
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level, outside CI
+# ----------------------------------------------------------------------------
+# Both levels are rebuilt to GDS and signed off, and the project's own checks
+# follow. A step that a later one needs stops the run when it fails. Every
+# other step runs whatever came before, and the summary lists each with its
+# time. RECORD=1 renews runs/signoff.csv from these runs.
+SIGNOFF_JOBS    ?= 8
+SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
+SIGNOFF_RECORD   = $(if $(filter 1,$(RECORD)),--record)
+SIGNOFF_CHECKS  := check-power-sources check-floorplan-pipe check-floorplan-slice \
+    check-scan-pipe check-scan-slice check-reset-pipe check-reset-slice \
+    check-flat-timing check-cell-figures
+
+.PHONY: signoff check-power-sources
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@: > $(SIGNOFF_SUMMARY); status=0; \
+	step() { \
+	    start=$$(date +%s); echo "== $$1"; \
+	    if $(MAKE) --no-print-directory $$1; then result=pass; else result=FAIL; status=1; fi; \
+	    printf '%-4s  %-24s %6d s\n' $$result $$1 $$(( $$(date +%s) - start )) >> $(SIGNOFF_SUMMARY); \
+	    [ $$result = pass ]; \
+	}; \
+	finish() { cat $(SIGNOFF_SUMMARY); exit $$status; }; \
+	step final-pipe || finish; \
+	step signoff-pipe; \
+	step pipe-views || finish; \
+	step final-slice || finish; \
+	step signoff-slice; \
+	for check in $(SIGNOFF_CHECKS); do step $$check; done; \
+	step handoff; \
+	finish
+
+# The committed feed points must be those of the grid just built.
+check-power-sources: $(SLICE_LAYOUT)/2_2_pdn.odb
+	@cmp $(SLICE_REPORTS)/power_sources.toml signoff/zt_slice.power.toml \
+	    || { echo "signoff/zt_slice.power.toml differs from the grid's feed points in $(SLICE_REPORTS)"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Ordering models, outside CI

@@ -140,26 +140,30 @@ $(SLICE_PICTURE): $(SLICE_DEF) $(SLICE_DIR)/picture.sum
 # included, so their sums cover the corner set-up in place of the placement's.
 SLICE_FINAL     := $(SLICE_DIR)/final
 SLICE_ROUTED    := $(SLICE_LAYOUT)/5_route.odb
+SLICE_ECO       := $(SLICE_LAYOUT)/5_eco.odb
 SLICE_FINAL_DEF := $(SLICE_FINAL)/zt_slice.def
 SLICE_SPEF      := $(SLICE_FINAL)/zt_slice.spef
+SLICE_FINAL_NETLIST := $(SLICE_FINAL)/zt_slice.v
 SLICE_GDS       := $(SLICE_FINAL)/zt_slice.gds
 SLICE_ROUTED_PICTURE := $(SLICE_REPORTS)/zt_slice.routed.png
 PIPE_LIB_FAST   := $(PIPE_VIEWS)/zt_pipe_fast.lib
 
 # The clock tree balances the pipes' registers against the top's by the
-# pipe's mean clock insertion at the slow corner, from the pipe's own run.
+# pipe's own tree at the slow corner, from its clk pin to the mean register,
+# which its own run measures without the driving cell at the pin.
 PIPE_FIGURES        := $(PIPE_REPORTS)/final_figures.rpt
-PIPE_INSERTION_SLOW  = $(shell awk '$$1 == "clock_insertion_slow_ps" {print $$2}' $(PIPE_FIGURES))
+PIPE_INSERTION_SLOW  = $(shell awk '$$1 == "clock_tree_slow_ps" {print $$2}' $(PIPE_FIGURES))
 
 SLICE_LATE_ENV    = $(SLICE_ENV) PIPE_LIB_FAST=$(PIPE_LIB_FAST) PIPE_INSERTION_SLOW=$(PIPE_INSERTION_SLOW)
 SLICE_LATE_INPUTS := flow/zt_slice/corners.tcl flow/zt_slice/figures.tcl flow/zt_slice/regions.tcl \
     $(SLICE_SDC) $(KIT_TCL) $(PIPE_LEF) $(PIPE_LIB_SLOW) $(PIPE_LIB_FAST) $(PIPE_FIGURES)
-SLICE_LATE_SUMS   := $(addprefix $(SLICE_DIR)/,cts.sum route.sum final.sum)
+SLICE_LATE_SUMS   := $(addprefix $(SLICE_DIR)/,cts.sum route.sum eco.sum final.sum)
 
-.PHONY: cts-slice route-slice final-slice signoff-slice
+.PHONY: cts-slice route-slice eco-slice final-slice signoff-slice
 
 cts-slice: $(SLICE_LAYOUT)/4_cts.odb
 route-slice: $(SLICE_ROUTED)
+eco-slice: $(SLICE_ECO)
 final-slice: $(SLICE_FINAL_DEF) $(SLICE_GDS) $(SLICE_ROUTED_PICTURE)
 
 $(SLICE_LATE_SUMS): $(SLICE_DIR)/%.sum: $(KIT_TCL) FORCE
@@ -167,6 +171,7 @@ $(SLICE_LATE_SUMS): $(SLICE_DIR)/%.sum: $(KIT_TCL) FORCE
 
 $(SLICE_DIR)/cts.sum:   flow/zt_slice/cts.tcl
 $(SLICE_DIR)/route.sum: flow/zt_slice/route.tcl
+$(SLICE_DIR)/eco.sum:   flow/zt_slice/eco.tcl
 $(SLICE_DIR)/final.sum: flow/zt_slice/final.tcl
 
 # $(call slice_late_stage,SCRIPT,INPUT_DATABASE,OUTPUT_DATABASE) runs one stage.
@@ -182,11 +187,16 @@ $(SLICE_LAYOUT)/4_cts.odb: $(SLICE_LAYOUT)/3_3_place.odb $(SLICE_DIR)/cts.sum
 $(SLICE_ROUTED): $(SLICE_LAYOUT)/4_cts.odb $(SLICE_DIR)/route.sum
 	$(call slice_late_stage,route,$<,$@)
 
+# Repair of the last misses on the extracted routes, when there are any
+$(SLICE_ECO): $(SLICE_ROUTED) $(SLICE_DIR)/eco.sum
+	$(call slice_late_stage,eco,$<,$@)
+
 # Extraction, timing at both corners, and the DEF that sign-off reads
-$(SLICE_FINAL_DEF) $(SLICE_SPEF) &: $(SLICE_ROUTED) $(SLICE_DIR)/final.sum
+$(SLICE_FINAL_DEF) $(SLICE_SPEF) $(SLICE_FINAL_NETLIST) &: $(SLICE_ECO) $(SLICE_DIR)/final.sum
 	@mkdir -p $(SLICE_FINAL) $(SLICE_REPORTS) $(SLICE_LOGS)
 	@echo "slice: $(notdir $(SLICE_FINAL_DEF))"
-	@env $(SLICE_LATE_ENV) STAGE_IN=$(SLICE_ROUTED) FINAL_DEF=$(SLICE_FINAL_DEF) FINAL_SPEF=$(SLICE_SPEF) \
+	@env $(SLICE_LATE_ENV) STAGE_IN=$(SLICE_ECO) FINAL_DEF=$(SLICE_FINAL_DEF) FINAL_SPEF=$(SLICE_SPEF) \
+	    FINAL_NETLIST=$(SLICE_FINAL_NETLIST) \
 	    $(call run_pnr,flow/zt_slice/final.tcl,$(SLICE_LOGS)/6_final.log)
 
 # The GDS is streamed from the final DEF with the kit's layer map and merged
@@ -221,4 +231,10 @@ $(SLICE_ROUTED_PICTURE): $(SLICE_DIR)/routed_picture.sum
 # parasitics itself, and needs the pipe's own run for its levels check. Only
 # one whole run at a time fits the machine.
 signoff-slice: $(SLICE_FINAL_DEF) $(SLICE_GDS)
-	$(SIGNOFF) run signoff/zt_slice.toml --out $(BUILD)/signoff/zt_slice -j $(THREADS)
+	$(SIGNOFF) run signoff/zt_slice.toml --out $(BUILD)/signoff/zt_slice -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+# Floorplan and scan targets of the placed slice, with its chains traced
+# through the pipes' scan pins
+.PHONY: check-floorplan-slice
+check-floorplan-slice: $(SLICE_DEF)
+	$(PYTHON) scripts/check_floorplan.py --level zt_slice --def $(SLICE_DEF) --lef $(SLICE_LEFS)

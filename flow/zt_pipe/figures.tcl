@@ -29,6 +29,25 @@ proc write_figures {file} {
         set low  [tcl::mathfunc::min {*}$times]
         set high [tcl::mathfunc::max {*}$times]
         lappend rows [list clock_insertion_${corner}_ps $mean]
+
+        # The tree alone, from the cells at the clk pin on. Their arrival
+        # holds the driving cell of the SDC, which the top's tree replaces.
+        set starts {}
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk]]] {
+            if {[get_property $pin direction] ne "input"} continue
+            with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+            set head "(clk ^) r "
+            set at [string first $head $text]
+            if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+                error "figures: no clk arrival at [get_full_name $pin]"
+            }
+            lappend starts [expr {($early + $late) / 2}]
+        }
+        if {![llength $starts]} {
+            error "figures: the clk pin drives no cell"
+        }
+        set start [expr {[tcl::mathop::+ {*}$starts] / [llength $starts]}]
+        lappend rows [list clock_tree_${corner}_ps [expr {$mean - $start}]]
         lappend rows [list clock_spread_${corner}_ps [expr {$high - $low}]]
         lappend rows [list clock_off_mean_${corner}_ps [expr {max($high - $mean, $mean - $low)}]]
     }

@@ -12,6 +12,17 @@ set reports $::env(REPORT_DIR)
 # The DEF is written ahead of extraction, which drops the router's patches.
 write_def $::env(FINAL_DEF)
 
+# Hand-off netlist. Taps, end caps, fillers and decaps have no function and
+# stay out of it.
+set physical {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] && $master ni $physical} {
+        lappend physical $master
+    }
+}
+write_verilog -remove_cells $physical $::env(FINAL_NETLIST)
+
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------

@@ -62,5 +62,9 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(f"stream: {errors} errors")
 
-merged.write(out)
+# Without time stamps the same layout streams to the same bytes, so a stage
+# that reads the GDS is redone only when the layout changes.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(out, options)
 print(f"stream: wrote {out} with {merged.cells()} cells")

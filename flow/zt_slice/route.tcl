@@ -35,8 +35,9 @@ write_figures $reports/global_route_figures.rpt
 # The routes change the wires that the repair at the tree assumed. Any miss
 # at either corner is repaired here, before the detailed route. The bus
 # repeaters move the routes of their neighbours, so a second round follows
-# when the first leaves a miss.
-set setup_margin 5
+# when the first leaves a miss. Setup keeps 20 ps in hand, because the L2
+# input paths came out 5 ps worse after extraction than at global route.
+set setup_margin 20
 set hold_margin  10
 foreach round {1 2} {
     set setup_wns [sta::worst_slack -max -corner slow]
@@ -60,14 +61,13 @@ foreach round {1 2} {
 # routes, and extracted setup on this kit has come out 20 to 45 ps better
 # than the global-route estimate.
 set nearly_met -30
+report_checks -path_delay max -corner slow -group_path_count 5 \
+    -format full_clock_expanded                          > $reports/global_route_setup_paths.rpt
 set setup_wns [sta::worst_slack -max -corner slow]
 set hold_wns  [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
 if {$setup_wns < $nearly_met || $hold_wns < $nearly_met} {
     error [format "route: timing not met at global route (setup %.1f ps, hold %.1f ps)" $setup_wns $hold_wns]
 }
-
-report_checks -path_delay max -corner slow -group_path_count 5 \
-    -format full_clock_expanded                          > $reports/global_route_setup_paths.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed route
