@@ -318,12 +318,13 @@ CI_DIR  := $(BUILD)/ci
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 
-# Function checks of both levels, mutants included, on eight cores
+# Function checks of both levels on eight cores: mutants, and coverage since
+# the RTL freeze
 CI_CORES := 8
 
 ci-function:
-	$(SIGNOFF) run signoff/zt_pipe.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/zt_pipe.function
-	$(SIGNOFF) run signoff/zt_slice.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/zt_slice.function
+	$(SIGNOFF) run signoff/zt_pipe.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(CI_DIR)/zt_pipe.function
+	$(SIGNOFF) run signoff/zt_slice.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(CI_DIR)/zt_slice.function
 
 # The pipe through global placement, its checks, and both levels' early runs
 ci-flow:
