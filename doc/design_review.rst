@@ -94,3 +94,26 @@ S3    medium    A flush writes back dirty tiles while an    A flush stops ``qin_
 S4    medium    AXI takes a flush command while the core    AXI ready outputs are low during a core     ``test=core_reset``
                 is in reset, and the command is lost.       reset and two cycles after (section 2.2).
 ====  ========  ==========================================  ==========================================  ===================================
+
+4 Changes after layout
+======================
+
+The layout runs changed the floorplan and the clock balance. Each change was
+worked through the same way as the plan, with the failing case that it
+answers, and is listed below.
+
+====  ========  ==========================================  ==========================================  ===================================
+Id    Severity  Failing case                                Fix                                         Covered by
+====  ========  ==========================================  ==========================================  ===================================
+L1    medium    Strips widened from 30 and 20 um to 50      The pipe's outline is solved for the wider  Run "Slice outline at 5:1 and
+                and 30 um so that global routing fits       strips at the same 52% start: 172.96 x      closure"; slice sign-off
+                leave the slice at 3.99 to 1.               80.19 um, slice 4.98 to 1 (section 8).
+L2    high      With the quad and L2 pins at the east end,  The ``qin_``, ``ntc_``, ``xdr_`` and        Run "Slice outline at 5:1 and
+                the distribution bus runs 730 um to         ``l2_`` pins stand in the middle of the     closure"; slice sign-off (setup)
+                ``u_pipe0`` and setup misses by 96 ps.      north and south edges (section 8).
+L3    medium    The top balances each pipe by its full      The pipe reports its tree from the cells    Port skew between the levels in
+                insertion, which holds the SDC's driving    at its clock pin, and the top balances by   the flat timing check
+                cell, so the pipes' registers run 40 to     that figure (section 9).
+                55 ps ahead of the top's, and flat hold
+                fails at the top's inputs.
+====  ========  ==========================================  ==========================================  ===================================

@@ -13,7 +13,7 @@ writes to every pixel still commit in primitive order. The slice is built on
 ASAP7 for a core clock of 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
 The slice contains four identical depth pipes, each a hardened partition
-(``zt_pipe``), and a hub at the east end of the outline that holds the
+(``zt_pipe``), and the top's own logic, the hub, which holds the
 distributor, the reorder buffer, the notice and pass-mask outputs, the L2
 arbiter and the registers. Tiles of 8x8 pixels (16 quads) are interleaved over
 the pipes by a hash of the tile address, so all quads of one tile go to one
@@ -545,27 +545,62 @@ test and then ``qin_ready`` on 13 of 30 workload seeds.
 8 Floorplan
 ===========
 
-The outline is about 5:1. The four pipes sit in a row, ``u_pipe0`` at the west
-end, with channels of at most 12 um between them. The hub, which holds the top's
-units and the three ROB macros, is at the east end beside the ``cb_`` pins, so
-no top logic stands between partitions. The top also owns a north strip and a
-south strip along the whole length, because the long buses are horizontal and
-M7, the only free layer over a pipe, is vertical. The north strip carries the
-distribution, commit and reorder buses, the pass-mask lanes and the route
-decisions. The south strip carries the fill broadcast, the write-back bus and
-the AXI nets.
+The slice outline is 799.31 x 160.38 um, an aspect ratio of 4.98 to 1. The
+four pipes stand in a row across the middle, ``u_pipe0`` at the west end,
+with channels of 11.93 um between them. The top owns a north strip and a
+south strip along the whole length, and a column at the east end that holds
+the three ROB macros. M7, the only layer free over a pipe, is vertical and the
+long buses are horizontal, so the buses run in the strips. The north strip
+carries the distribution, commit and reorder buses, the pass-mask lanes and
+the route decisions (about 820 wires). The south strip carries the fill
+broadcast, the write-back bus and the AXI nets (about 600 wires). No top logic
+stands in the channels.
 
-Pins follow the data flow: ``qin_``, ``ntc_`` and ``xdr_`` on the north edge
-over the hub, ``l2_`` on the south edge under it, ``cb_`` on the east edge and
-``axi_`` on the west edge. The register block sits at the west end of the south
-strip beside the AXI pins.
+The sizes below are derived from the pipe's content and the strips' wiring.
+The pipe's core holds its cells and macros at the 52% starting utilization,
+and its shape is chosen so that the slice comes out at 5 to 1, with ``w`` and
+``h`` the pipe's die and a hub column of about 70 um::
 
-Each pipe's eight macros stand in two columns of four on its west and east
-edges, with their pins (M4, left edge) facing the logic between them, the low
-halves in one column and the high halves in the other. The pipe's quad,
-commit, reorder, decision and pass-mask pins are on its north edge, its L2 pins
-on its south edge. Pipes route on M1 to M6, the top on M1 to M7, and M8 and M9
-carry power only.
+    4w + 3 x 12 + 70 = 5 (h + 50 + 30)
+    (w - 4.32) (h - 4.32) = (5,207.5 + 1,444.6) / 0.52 = 12,792 um2
+
+=====================  ===================  ===========================================
+Item                   Size (um)            Derivation
+=====================  ===================  ===========================================
+Pipe core              168.64 x 75.87       cells and macros at 52%, whole rows
+Pipe die               172.96 x 80.19       core and a margin of 8 rows (2.16 um)
+Channels               3 x 11.93            at most 12 um, on the top's track grid
+North strip            50.24                820 wires with repeaters and the top's logic
+South strip            29.95                600 wires with repeaters and the top's logic
+East column            71.66                ROB macros (16.72), halo and the top's logic at
+                                            half density over the height
+Slice die              799.31 x 160.38      4.98 to 1
+=====================  ===================  ===========================================
+
+The first estimates of the strips, 30 and 20 um, overflowed in global
+routing, and at 40 and 28 um the distribution bus detoured to 2.7 times its
+length. The pipe was then reshaped from 147.37 x 92.88 um to its present
+outline to keep the slice at 5 to 1 with the wider strips.
+
+Placement gathers the top's units in the strips above and below the middle
+pipes, where they are nearest to all four pipes, rather than in the east
+column, which holds only the ROB macros and a few cells. The pins follow that
+logic: ``qin_``, ``ntc_`` and ``xdr_`` stand in the middle of the north edge
+and ``l2_`` in the middle of the south edge, each over 72 um. With these pins
+over the east column, the distribution bus ran 730 um to ``u_pipe0`` and both
+it and the L2 response missed setup by up to 96 ps. ``cb_`` is on the east
+edge above the ROB column, and ``axi_`` on the west edge beside the register
+block, which stands at the west end of the south strip. ``clk`` enters in the
+middle of the north edge, so the trunk runs at most half the length.
+
+Each pipe's four macros stand in two columns of two on its west and east
+edges, with their pins (M4, left edge) facing the logic between them. The low
+halves stand mirrored in the west column and the high halves upright in the
+east column, so a bank's two halves share a height. The pipe's distribution,
+decision, reorder, commit and pass-mask pins are on its north edge, and its
+write-back, fill and L2 request pins on its south edge, with clock, reset,
+scan and control in the middle. Pipes route on M2 to M6 over M1 rails, the top
+on M2 to M7, and M8 and M9 carry power only.
 
 9 Clock, scan and power
 =======================
@@ -578,8 +613,20 @@ global placement. Each pipe has four chains and the top has four of its own.
 No chain mixes clocks without a lockup latch. Both resets are synchronous, so
 no flop needs an asynchronous pin.
 
+The ``clk`` tree reaches each pipe's clock pin early enough that the pipe's
+registers meet the top's registers at their mean arrival. The pipe's own run
+gives its tree delay from the cells at its clock pin to its registers' mean
+(184.7 ps at SS), without the driving cell that its constraints put at that
+pin, and buffers in front of each pipe's clock pin make up the rest. The
+``ctl_clk`` tree serves only the register block and is delayed at its root to
+the ``clk`` insertion. The ROB macros' clock pins hang on the register tree
+through a buffer beside each macro.
+
 The pipe grid runs from M1 rails to straps on M5 and M6, which are its supply
-pins. The top grid adds M7 straps and an M8 and M9 mesh fed at bump points. The
+pins. The top grid adds M7 straps and an M8 and M9 mesh fed at bump points.
+Bumps of 16 um stand on a 25 um grid in three rows 50 um apart, VDD and VSS in
+a checkerboard, and each feeds the M9 straps of its net under it at four
+points. The power grid stage writes these points for sign-off. The
 3% static drop is shared out as 1% inside a pipe and 2% in the top. For the IR
 analysis the SRAMs draw 3 mW per ``fakeram7_128x64``, 5 mW per
 ``fakeram_256x64`` and 3 mW per ``fakeram7_256x32``. At most 32% of the cells
