@@ -43,4 +43,24 @@ No.  Record                   Commit   Stage reached     WNS (ps)   TNS (ps)    
 11   Slice clock trees and    88c39ef  slice sign-off    +49.0      0            +10.3     1,490     0      die 691.25 x 173.07
      routing (sign-off)                (drc, lvs and                                                        um, 53.9% used
                                        grid failed)
+12   Slice outline at 5:1     779ed08  pipe GDS          +29.0      0            +6.7      0         0      die 172.96 x 80.19
+     and closure                                                                                            um, 63.4% used
+13   Slice outline at 5:1     779ed08  pipe sign-off     +26.5      0            +6.4      0         0      die 172.96 x 80.19
+     and closure                       (record failed)                                                      um, 63.4% used
+14   Slice outline at 5:1     before   slice global      -96.0      -9,862       +10.2     1,593     --     die 799.31 x 160.38
+     (pins at the east        779ed08  route                                                                um, 4.98:1
+     end)
+15   Slice outline at 5:1     779ed08  slice GDS         -2.3       -4.6         +6.0      1,857     0      die 799.31 x 160.38
+     (pins in the middle)                                                                                   um
+16   Slice outline at 5:1     645203c  slice GDS         +4.8       0            +11.2     2,048     0      die 799.31 x 160.38
+     (balance and repair                                                                                    um, 51.7% used
+     after routing)
+17   Sign-off of both levels  645203c  pipe sign-off     +26.5      0            +6.4      0         0      die 172.96 x 80.19
+                                       (PASS)                                                               um, 63.4% used
+18   Sign-off of both levels  645203c  slice sign-off    +18.3      0            +11.1     2,048     0      die 799.31 x 160.38
+                                       (ir failed)                                                          um, 51.7% used
 ===  =======================  =======  ================  =========  ===========  ========  ========  =====  ====================
+
+The slice's overflow counts the tracks by which global routing exceeds the
+capacity left after its layer adjustment. No gcell edge of runs 14 to 18 was
+short of physical tracks, and the detailed router left no marker.

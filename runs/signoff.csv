@@ -1,17 +1,33 @@
 name,figure,value
-zt_pipe,bench_early_reject_share,0.1529
+zt_pipe,bench_early_reject_share,0.1531
 zt_pipe,bench_notice_latency_cycles,6
 zt_pipe,bench_quads_per_cycle,2
-zt_pipe,bench_reorder_share,0.1425
-zt_pipe,cell_area_um2,6554.69
-zt_pipe,core_area_um2,12668.2
-zt_pipe,die_area_um2,13687.4
+zt_pipe,bench_reorder_share,0.1408
+zt_pipe,cell_area_um2,6631.6
+zt_pipe,core_area_um2,12794.9
+zt_pipe,die_area_um2,13869.8
 zt_pipe,excepted_endpoints,0
 zt_pipe,exceptions,2
-zt_pipe,hold_slack_ns,0.007085
+zt_pipe,hold_slack_ns,0.006447
 zt_pipe,period_ns,1
-zt_pipe,power_mw,31.4917
-zt_pipe,setup_slack_ns,0.022989
-zt_pipe,synth_cells,31016
-zt_pipe,timed_endpoints,42654
-zt_pipe,wire_length_um,261893
+zt_pipe,power_mw,31.4102
+zt_pipe,setup_slack_ns,0.026451
+zt_pipe,synth_cells,30283
+zt_pipe,timed_endpoints,43470
+zt_pipe,wire_length_um,269740
+zt_slice,bench_early_reject_share,0.1531
+zt_slice,bench_notice_latency_cycles,6
+zt_slice,bench_quads_per_cycle,2
+zt_slice,bench_reorder_share,0.1408
+zt_slice,cell_area_um2,8630.91
+zt_slice,core_area_um2,127761
+zt_slice,die_area_um2,128193
+zt_slice,excepted_endpoints,0
+zt_slice,exceptions,2
+zt_slice,hold_slack_ns,0.011112
+zt_slice,period_ns,1
+zt_slice,power_mw,166.999
+zt_slice,setup_slack_ns,0.018337
+zt_slice,synth_cells,27527
+zt_slice,timed_endpoints,40838
+zt_slice,wire_length_um,1.39956e+06
