@@ -446,8 +446,8 @@ touches two banks.
 The tiles cached per pipe may be 16 to 32, with four macros per 16 tiles, and
 throughput does not depend on the figure. Trial synthesis of the pipe gave the
 counts below (run record "Trial synthesis and sizing"), and the size nearest
-the estimate of 25,000 instances was taken.
-The planned size of the pipe is corrected to about 30,000 instances.
+the estimate of 25,000 instances was taken. The planned size of the pipe is
+corrected to about 30,000 instances.
 
 =====  ========  =========  ======
 Tiles  Cells     Registers  Macros
@@ -455,6 +455,14 @@ Tiles  Cells     Registers  Macros
 32     36,465    12,476     8
 16     29,380    10,242     4
 =====  ========  =========  ======
+
+At 16 tiles the routed pipe holds 37,463 cells, with its clock tree and the
+buffers of timing repair. The top's own logic synthesizes to 27,527 cells
+(8,264 registers) against the estimate of 14,000 instances, because the ROB
+entry state, the hub's queues and the L2 beat buffers are all flip-flops, and
+it places at 57,515 cells with the bus repeaters and the clock and hold
+buffers (run "Sign-off of both levels"). The planned size of the top is
+corrected to about 28,000 synthesized instances.
 
 The ROB header macro holds the quad id (20 bits), position (4), tile slot (5,
 the top bit zero at 16 tiles) and function (3). The entry's state (2 bits), pipe (2), write enable (1) and
