@@ -84,19 +84,26 @@ Notice latency, uncontended     6 cycles             6 cycles
 
 The top's grid is fed at bumps of 16 um on a 25 um grid in three rows 50 um
 apart, VDD and VSS in a checkerboard, each feeding the M9 straps of its net
-under it at four points. The M9 straps are 1.6 um wide and alternate every
-6.25 um, so each net's straps are 12.5 um apart and a 16 um bump covers one
-strap of VDD but two of VSS: the grid has 188 VDD and 368 VSS feed points.
-Every second VDD strap has no bump over it at all, and its current reaches a
-bump only through M8. The worst points are the centre of ``u_pipe0``, where
-the analysis takes each pipe's 31.4 mW, and the ROB header macro at the east
-edge, which lies beyond the last bump column.
+under it at four points (188 VDD and 368 VSS points). The drop at the top is
+3.23% against its 2% share, and with the pipe's own 0.665% the slice exceeds
+the 3% of the specification.
 
-The drop at the top is 3.23% against its 2% share, and with the pipe's own
-0.665% the slice exceeds the 3% of the specification. The next grid must
-feed every strap of both nets from a bump, with M9 laid out to the bump
-columns, and must be judged by a whole run. The miss stands in
-``signoff/pending``.
+The drop is not in the bump feed or the upper mesh. The analysis draws each
+pipe's 31.4 mW (about 45 mA) at the middle of its pin straps, the 14 M6
+straps per net that the pipe's grid brings out, 0.288 um wide and 5.4 um
+apart. On the VDD strap at y = 70.81 um in ``u_pipe0``, 1.12 mA arrives from
+the west and 1.68 mA from the east along the strap to the load point at
+x = 86.48 um, fed by the M7 straps that cross it every 10.8 um. The pipes'
+pins read 14.8 to 22.6 mV of drop on VDD and 15.7 to 20.3 mV on VSS, while
+the clock buffers beside the pipes' south edges read 1.6 to 5.8 mV on VSS.
+The ROB macros read 11.7 to 21.1 mV on VSS; the header macro, the worst,
+stands at the east edge beyond the last bump column (x = 781.25 um).
+
+The pipe's own run takes its pin straps as ideal, so this part of the drop
+falls between the two analyses. Wider M6 pin straps in the pipe, M7 straps
+at a finer pitch over the pipes, and a bump column over the ROB macros are
+the changes to try, and each must be judged by a whole run. The miss stands
+in ``signoff/pending``.
 
 4 Own checks
 ============
