@@ -167,6 +167,7 @@ PIPE_ROUTED    := $(PIPE_LAYOUT)/5_route.odb
 PIPE_FINAL_DEF := $(PIPE_FINAL)/zt_pipe.def
 PIPE_SPEF      := $(PIPE_FINAL)/zt_pipe.spef
 PIPE_FINAL_NETLIST := $(PIPE_FINAL)/zt_pipe.v
+PIPE_FIGURES   := $(PIPE_REPORTS)/final_figures.rpt
 PIPE_GDS       := $(PIPE_FINAL)/zt_pipe.gds
 PIPE_ROUTED_PICTURE := $(PIPE_REPORTS)/zt_pipe.routed.png
 
@@ -194,7 +195,7 @@ $(PIPE_ROUTED): $(PIPE_DIR)/route.sum
 	$(call pipe_stage,route,$(PIPE_LAYOUT)/4_cts.odb)
 
 # Extraction, timing at both corners, and the DEF that sign-off reads
-$(PIPE_FINAL_DEF) $(PIPE_SPEF) $(PIPE_FINAL_NETLIST) &: $(PIPE_DIR)/final.sum
+$(PIPE_FINAL_DEF) $(PIPE_SPEF) $(PIPE_FINAL_NETLIST) $(PIPE_FIGURES) &: $(PIPE_DIR)/final.sum
 	@mkdir -p $(PIPE_FINAL) $(PIPE_REPORTS) $(PIPE_LOGS)
 	@echo "pipe: $(notdir $(PIPE_FINAL_DEF))"
 	@env $(PIPE_ENV) STAGE_IN=$(PIPE_ROUTED) FINAL_DEF=$(PIPE_FINAL_DEF) FINAL_SPEF=$(PIPE_SPEF) \
@@ -251,7 +252,7 @@ include flow/checks_timing.mk
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
-handoff: final-pipe pipe-views final-slice
+handoff: final-slice
 	@mkdir -p $(HANDOFF)/zt_pipe $(HANDOFF)/zt_slice
 	@cp $(PIPE_GDS) $(PIPE_FINAL_NETLIST) $(PIPE_SPEF) $(PIPE_LEF) $(PIPE_LIBS) \
 	    sdc/zt_pipe.func.sdc sdc/zt_pipe.shift.sdc $(HANDOFF)/zt_pipe/

@@ -151,7 +151,6 @@ PIPE_LIB_FAST   := $(PIPE_VIEWS)/zt_pipe_fast.lib
 # The clock tree balances the pipes' registers against the top's by the
 # pipe's own tree at the slow corner, from its clk pin to the mean register,
 # which its own run measures without the driving cell at the pin.
-PIPE_FIGURES        := $(PIPE_REPORTS)/final_figures.rpt
 PIPE_INSERTION_SLOW  = $(shell awk '$$1 == "clock_tree_slow_ps" {print $$2}' $(PIPE_FIGURES))
 
 SLICE_LATE_ENV    = $(SLICE_ENV) PIPE_LIB_FAST=$(PIPE_LIB_FAST) PIPE_INSERTION_SLOW=$(PIPE_INSERTION_SLOW)
@@ -164,9 +163,19 @@ SLICE_LATE_SUMS   := $(addprefix $(SLICE_DIR)/,cts.sum route.sum eco.sum final.s
 cts-slice: $(SLICE_LAYOUT)/4_cts.odb
 route-slice: $(SLICE_ROUTED)
 eco-slice: $(SLICE_ECO)
-final-slice: $(SLICE_FINAL_DEF) $(SLICE_GDS) $(SLICE_ROUTED_PICTURE)
 
-$(SLICE_LATE_SUMS): $(SLICE_DIR)/%.sum: $(KIT_TCL) FORCE
+# The slice's layout needs the views of the routed pipe, which a make started
+# before the pipe is routed would take from the placed one. The pipe is
+# therefore finished first, each step in a make of its own.
+final-slice:
+	@$(MAKE) --no-print-directory final-pipe
+	@$(MAKE) --no-print-directory pipe-views
+	@$(MAKE) --no-print-directory final-slice-layout
+
+.PHONY: final-slice-layout
+final-slice-layout: $(SLICE_FINAL_DEF) $(SLICE_GDS) $(SLICE_ROUTED_PICTURE)
+
+$(SLICE_LATE_SUMS): $(SLICE_DIR)/%.sum: $(KIT_TCL) $(PIPE_LIBS) $(PIPE_FIGURES) FORCE
 	$(call content_sum,$(SLICE_LATE_INPUTS) $(filter-out $(KIT_TCL) FORCE,$^),"$(SLICE_VT)" "$(PNR_VERSION)")
 
 $(SLICE_DIR)/cts.sum:   flow/zt_slice/cts.tcl
