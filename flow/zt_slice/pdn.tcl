@@ -21,10 +21,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Strap pattern
 # ----------------------------------------------------------------------------
-# VDD and VSS straps on M7 alternate 5.4 um apart. The pattern is shifted so
-# that both nets cross the narrowest ROB macro, whose own grid spans only its
-# supply pins. Offsets give strap centres.
-set m7_pitch 10.8
+# VDD and VSS straps on M7 alternate 2.7 um apart, and on M8 3 um apart. The
+# analysis at the top draws each pipe's current at the middle of its narrow M6
+# pin straps, and with M7 and M8 at twice these pitches the drop there was
+# 3.2% against the top's 2%. The M7 pattern is shifted so that both nets
+# cross the narrowest ROB macro, whose own grid spans only its supply pins.
+# Offsets give strap centres.
+set m7_pitch 5.4
 set m7_width 0.544
 set narrowest ""
 foreach inst [$block getInsts] {
@@ -51,7 +54,7 @@ define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid top -layer M8 -width 1.6       -pitch 12.0      -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6       -pitch 6.0       -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
 
 # Cut pitches of 0.08 (V6) and 0.114 (V8) keep the via arrays within the
