@@ -116,4 +116,7 @@ L3    medium    The top balances each pipe by its full      The pipe reports its
                 cell, so the pipes' registers run 40 to     that figure (section 9).
                 55 ps ahead of the top's, and flat hold
                 fails at the top's inputs.
+L4    high      The top's grid feeds each pipe's narrow M6  The top's M7 and M8 straps at half the      Run "Slice power grid" (grid, power
+                pin straps through M7 straps every 10.8 um  pitch, 5.4 and 6 um per net (section 9).    and IR alone; whole run pending)
+                and drops 3.2% against the top's 2%.
 ====  ========  ==========================================  ==========================================  ===================================

@@ -632,6 +632,9 @@ through a buffer beside each macro.
 
 The pipe grid runs from M1 rails to straps on M5 and M6, which are its supply
 pins. The top grid adds M7 straps and an M8 and M9 mesh fed at bump points.
+Each net has an M7 strap every 5.4 um, an M8 strap every 6 um and an M9 strap
+every 12.5 um, so that twice as many M7 straps cross each pipe's M6 pin
+straps as at first.
 Bumps of 16 um stand on a 25 um grid in three rows 50 um apart, VDD and VSS in
 a checkerboard, and each feeds the M9 straps of its net under it at four
 points. The power grid stage writes these points for sign-off. The

@@ -59,8 +59,11 @@ No.  Record                   Commit   Stage reached     WNS (ps)   TNS (ps)    
                                        (PASS)                                                               um, 63.4% used
 18   Sign-off of both levels  645203c  slice sign-off    +18.3      0            +11.1     2,048     0      die 799.31 x 160.38
                                        (ir failed)                                                          um, 51.7% used
+19   Slice power grid         968b06b  slice GDS; grid,  +38.1      0            +10.4     3,116     0      die 799.31 x 160.38
+                                       power and IR                                                         um, 51.4% used
+                                       only (IR 1.76%)
 ===  =======================  =======  ================  =========  ===========  ========  ========  =====  ====================
 
 The slice's overflow counts the tracks by which global routing exceeds the
-capacity left after its layer adjustment. No gcell edge of runs 14 to 18 was
+capacity left after its layer adjustment. No gcell edge of runs 14 to 19 was
 short of physical tracks, and the detailed router left no marker.
