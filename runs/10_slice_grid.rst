@@ -57,7 +57,10 @@ Cells                       57,515               55,235
 Router markers              0                    0
 ==========================  ===================  ===================
 
-The clock tree spread grew by 39 ps. The sign-off clocks check allows port
-registers 50 ps from the mean, and the port skew between the levels had
-6 ps to spare, so both must be judged again. DRC, LVS and the own checks
-have not been run on this layout.
+The clock tree spread grew by 39 ps. A further run of the slack and clocks
+checks alone on this layout passed slack at every mode and corner (36 of 36
+items; setup +46.7 ps at SS, hold +12.6 ps at FF and +33.1 ps at SS, func
+mode). The clocks check, which allows port registers 50 ps from the mean,
+had not finished when this record was written, and the port skew between
+the levels, which had 6 ps to spare, has not been measured again. DRC, LVS
+and the own checks have not been run on this layout.
