@@ -627,8 +627,11 @@ gives its tree delay from the cells at its clock pin to its registers' mean
 (184.7 ps at SS), without the driving cell that its constraints put at that
 pin, and buffers in front of each pipe's clock pin make up the rest. The
 ``ctl_clk`` tree serves only the register block and is delayed at its root to
-the ``clk`` insertion. The ROB macros' clock pins hang on the register tree
-through a buffer beside each macro.
+the ``clk`` insertion. The ROB macros stand about 200 um east of the nearest
+leaf buffer, so their clock pins hang on a branch of their own: a buffer
+beside each pin, a fan-out buffer in front of the column, and repeaters every
+50 um back to a tree buffer that is early enough. Delay buffers in front of
+the fan-out buffer bring the macros to the registers' mean arrival.
 
 The pipe grid runs from M1 rails to straps on M5 and M6, which are its supply
 pins. The top grid adds M7 straps and an M8 and M9 mesh fed at bump points.

@@ -53,40 +53,35 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
 # ----------------------------------------------------------------------------
 # ROB macros on the register tree
 # ----------------------------------------------------------------------------
-# Each macro clock pin gets a buffer of its own beside it, fed from the
-# ungated leaf net whose driver stands nearest. Leaf nets are found by walking
-# down from the macro's old net through tree buffers only, so no clock gate
-# lies between. The hub's registers stand well west of the ROB column, so a
-# leaf is far away and the buffer is moved up the tree, one level at a time,
-# while that brings the macro nearer the registers' mean arrival.
-proc leaf_nets {root} {
-    set leaves {}
+# The macros stand in the east column, up to 200 um from the nearest leaf
+# buffer, and a single buffer at the end of such a wire clocked them 90 ps
+# after the registers. They are fed instead by a repeated branch of their
+# own: a buffer beside each clock pin, one fan-out buffer in front of the
+# column and repeaters every 50 um back to a tree buffer. The tree buffer is
+# the one whose arrival plus the branch's estimated delay comes nearest the
+# registers' mean arrival without passing it, and delay buffers in front of
+# the fan-out buffer then make up the rest.
+proc buffer_nets {root} {
+    set nets {}
     set pending [list $root]
     set seen [dict create]
     while {[llength $pending]} {
         set pending [lassign $pending net]
         if {[dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
-        set drives_flops 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
-            set inst   [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match BUF* $master]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
-                    }
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                    lappend pending [$output getNet]
                 }
-            } elseif {[string match SDFH* $master]} {
-                set drives_flops 1
             }
         }
-        if {$drives_flops} {
-            lappend leaves $net
-        }
     }
-    return $leaves
+    return $nets
 }
 
 proc driver_of {net} {
@@ -98,17 +93,48 @@ proc driver_of {net} {
     return NULL
 }
 
-# parent_net NET gives the net at the input of NET's tree buffer, or NULL.
-proc parent_net {net} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-        return NULL
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# new_buffer LOADS CELL X Y puts a clock buffer in front of LOADS (pin
+# names) and gives its instance.
+proc new_buffer {loads cell x y} {
+    insert_buffer -load_pins [get_pins $loads] -buffer_cell $cell -location [list $x $y] \
+        -buffer_name rob_macro_clock -net_name rob_macro_clock
+    set iterm [sta::sta_to_db_pin [get_pins [lindex $loads 0]]]
+    return [[driver_of [$iterm getNet]] getInst]
+}
+
+# remove_branch PINS INSTANCES takes a branch out again and leaves the macro
+# clock pins open.
+proc remove_branch {pins instances} {
+    set nets {}
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        lappend nets [$iterm getNet]
+        $iterm disconnect
     }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-        return NULL
+    foreach inst $instances {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+            lappend nets [$iterm getNet]
+        }
+        odb::dbInst_destroy $inst
     }
-    return [[$inst findITerm A] getNet]
+    foreach net [lsort -unique $nets] {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+proc macro_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [pin_arrival $pin slow]}]
+    }
+    return [expr {$sum / [llength $pins]}]
 }
 
 set ::clock_tree_built 1
@@ -116,54 +142,121 @@ read_constraints $::env(SLICE_SDC)
 estimate_parasitics -placement
 set register_mean [mean_insertion clk slow]
 
-set macro_buffer BUFx4_ASAP7_75t_L
+# Branch end in front of the column
+set pin_xs {}
+set pin_ys {}
 foreach entry $macro_clocks {
     lassign $entry pin root
-    set name [[$pin getInst] getName]
-    lassign [$pin getAvgXY] found pin_x pin_y
+    lassign [$pin getAvgXY] found x y
+    lappend pin_xs [ord::dbu_to_microns $x]
+    lappend pin_ys [ord::dbu_to_microns $y]
+}
+set end_x [expr {[tcl::mathfunc::min {*}$pin_xs] - 4.0}]
+set end_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
+
+# Candidate tree buffers with their arrival and distance
+set repeater_pitch 50.0
+set candidates {}
+foreach net [buffer_nets [lindex $macro_clocks 0 1]] {
+    set driver [driver_of $net]
+    lassign [$driver getAvgXY] found x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set distance [expr {abs($end_x - $x) + abs($end_y - $y)}]
+    lappend candidates [list $net [pin_arrival [iterm_name $driver] slow] $x $y $distance]
+}
+
+# The first estimate of a stage's delay is corrected after each try.
+set stage_delay 25.0
+set macro_buffer  BUFx4_ASAP7_75t_L
+set fanout_buffer BUFx12f_ASAP7_75t_L
+set repeater      BUFx8_ASAP7_75t_L
+set tried {}
+for {set attempt 0} {1} {incr attempt} {
+    if {$attempt >= 4} {
+        error "cts: no tree buffer feeds the ROB macros near $register_mean ps"
+    }
+
+    # Latest estimate that stays ahead of the mean
     set best {}
-    set best_distance {}
-    foreach net [leaf_nets $root] {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} continue
-        lassign [$driver getAvgXY] found x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq {} || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+    foreach candidate $candidates {
+        lassign $candidate net arrival x y distance
+        if {[$net getName] in $tried} continue
+        set stages [expr {int(ceil($distance / $repeater_pitch)) + 1}]
+        set estimate [expr {$arrival + $stages * $stage_delay}]
+        if {$estimate > $register_mean} continue
+        if {$best eq {} || $estimate > [lindex $best 5]} {
+            set best [list $net $arrival $x $y $distance $estimate]
         }
     }
     if {$best eq {}} {
-        error "cts: no register leaf net under [$root getName] for $name"
+        error "cts: no tree buffer is early enough for the ROB macros"
     }
-    $pin connect $best
-    insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $macro_buffer \
-        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
-        -buffer_name [string map {. _} $name]_clock -net_name [string map {. _} $name]_clock
-    set input [[[driver_of [$pin getNet]] getInst] findITerm A]
+    lassign $best source source_arrival source_x source_y distance estimate
+    lappend tried [$source getName]
 
-    estimate_parasitics -placement
-    set arrival [pin_arrival $name/clk slow]
-    set levels 0
-    while {$arrival > $register_mean} {
-        set parent [parent_net [$input getNet]]
-        if {$parent eq "NULL"} break
-        set previous [$input getNet]
-        $input disconnect
-        $input connect $parent
-        estimate_parasitics -placement
-        set moved [pin_arrival $name/clk slow]
-        if {abs($moved - $register_mean) >= abs($arrival - $register_mean)} {
-            $input disconnect
-            $input connect $previous
-            break
+    # Branch from the macros back to the tree buffer
+    set branch {}
+    set macro_pins {}
+    foreach entry $macro_clocks x $pin_xs y $pin_ys {
+        lassign $entry pin root
+        $pin connect $source
+        set name [[$pin getInst] getName]/clk
+        lappend branch [new_buffer [list $name] $macro_buffer [expr {$x - 1.0}] $y]
+        lappend macro_pins $name
+    }
+    set loads {}
+    foreach inst $branch {
+        lappend loads [$inst getName]/A
+    }
+    set fanout [new_buffer $loads $fanout_buffer $end_x $end_y]
+    lappend branch $fanout
+    set head $fanout
+    set repeaters [expr {int(ceil($distance / $repeater_pitch)) - 1}]
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        # Along y first at the column, then along x at the source's row
+        set along [expr {$index * $distance / ($repeaters + 1)}]
+        set rise [expr {abs($end_y - $source_y)}]
+        if {$along <= $rise} {
+            set x $end_x
+            set y [expr {$end_y + ($source_y > $end_y ? $along : -$along)}]
+        } else {
+            set x [expr {$end_x + ($source_x > $end_x ? 1 : -1) * ($along - $rise)}]
+            set y $source_y
         }
-        set arrival $moved
-        incr levels
+        set head [new_buffer [list [$head getName]/A] $repeater $x $y]
+        lappend branch $head
     }
     estimate_parasitics -placement
-    puts [format "cts: %s/clk fed from %s, %d levels above the leaf, at %.1f ps against %.1f ps" \
-        $name [[$input getNet] getName] $levels [pin_arrival $name/clk slow] $register_mean]
+
+    set arrival [macro_arrival $macro_pins]
+    set stage_delay [expr {($arrival - $source_arrival) / ($repeaters + 2)}]
+    puts [format "cts: ROB macros from %s (%.1f ps, %.0f um) through %d repeaters at %.1f ps, estimate %.1f, registers %.1f" \
+        [$source getName] $source_arrival $distance $repeaters $arrival $estimate $register_mean]
+    if {$arrival <= $register_mean + $stage_delay / 2} break
+
+    # Too late: the branch comes out again
+    remove_branch $macro_pins $branch
+}
+
+# Delay buffers in front of the fan-out buffer
+set added 0
+set step 0.0
+while {$arrival + $step / 2 < $register_mean} {
+    if {$added >= 12} {
+        error [format "cts: ROB macros at %.1f ps after %d delay buffers, registers at %.1f ps" \
+            $arrival $added $register_mean]
+    }
+    new_buffer [list [$fanout getName]/A] $macro_buffer [expr {$end_x - 2.0 - $added}] $end_y
+    incr added
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [macro_arrival $macro_pins]
+    set step [expr {$arrival - $previous}]
+}
+foreach pin $macro_pins {
+    puts [format "cts: %s at %.1f ps after %d delay buffers, registers at %.1f ps" \
+        $pin [pin_arrival $pin slow] $added $register_mean]
 }
 
 # ----------------------------------------------------------------------------
