@@ -116,7 +116,11 @@ L3    medium    The top balances each pipe by its full      The pipe reports its
                 cell, so the pipes' registers run 40 to     that figure (section 9).
                 55 ps ahead of the top's, and flat hold
                 fails at the top's inputs.
-L4    high      The top's grid feeds each pipe's narrow M6  The top's M7 and M8 straps at half the      Run "Slice power grid" (grid, power
-                pin straps through M7 straps every 10.8 um  pitch, 5.4 and 6 um per net (section 9).    and IR alone; whole run pending)
-                and drops 3.2% against the top's 2%.
+L4    high      The top's grid feeds each pipe's narrow M6  The top's M7 and M8 straps at half the      Runs "Slice power grid" and "ROB
+                pin straps through M7 straps every 10.8 um  pitch, 5.4 and 6 um per net (section 9).    macro clock branch and sign-off"
+                and drops 3.2% against the top's 2%.                                                    (slice sign-off, IR 1.76%)
+L5    medium    The ROB macros hang on a leaf buffer 200    The macros get a repeated branch of their   Run "ROB macro clock branch and
+                um away through one buffer, so they are     own, from a tree buffer chosen by its       sign-off"; slice sign-off (slack,
+                clocked 90 ps after the registers and       arrival, with delay buffers to the mean     clocks)
+                their paths lose or borrow that time.       (section 9).
 ====  ========  ==========================================  ==========================================  ===================================

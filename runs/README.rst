@@ -62,8 +62,17 @@ No.  Record                   Commit   Stage reached     WNS (ps)   TNS (ps)    
 19   Slice power grid         968b06b  slice GDS; grid,  +38.1      0            +10.4     3,116     0      die 799.31 x 160.38
                                        power and IR                                                         um, 51.4% used
                                        only (IR 1.76%)
+20   ROB macro clock branch   665d974  slice GDS         +8.5       0            +10.8     2,757     0      die 799.31 x 160.38
+     and sign-off                                                                                           um, 51.5% used
+21   ROB macro clock branch   665d974  slice slack and   +10.4      0            +10.6     --        --     die 799.31 x 160.38
+     and sign-off                      clocks only                                                          um
+22   ROB macro clock branch   4f37f1c  pipe sign-off     +26.5      0            +6.4      0         0      die 172.96 x 80.19
+     and sign-off                      (PASS)                                                               um, 63.4% used
+23   ROB macro clock branch   4f37f1c  slice sign-off    +10.4      0            +10.6     2,757     0      die 799.31 x 160.38
+     and sign-off                      (PASS; own flat                                                      um, 51.5% used
+                                       timing failed)
 ===  =======================  =======  ================  =========  ===========  ========  ========  =====  ====================
 
 The slice's overflow counts the tracks by which global routing exceeds the
-capacity left after its layer adjustment. No gcell edge of runs 14 to 19 was
+capacity left after its layer adjustment. No gcell edge of runs 14 to 23 was
 short of physical tracks, and the detailed router left no marker.
