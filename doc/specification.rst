@@ -625,7 +625,8 @@ The ``clk`` tree reaches each pipe's clock pin early enough that the pipe's
 registers meet the top's registers at their mean arrival. The pipe's own run
 gives its tree delay from the cells at its clock pin to its registers' mean
 (184.7 ps at SS), without the driving cell that its constraints put at that
-pin, and buffers in front of each pipe's clock pin make up the rest. The
+pin, and buffers in front of each pipe's clock pin make up the rest, first
+on placement estimates and again after routing on extracted wires. The
 ``ctl_clk`` tree serves only the register block and is delayed at its root to
 the ``clk`` insertion. The ROB macros stand about 200 um east of the nearest
 leaf buffer, so their clock pins hang on a branch of their own: a buffer

@@ -25,6 +25,16 @@ foreach corner {slow fast} {
 }
 write_figures $reports/eco_before_figures.rpt
 
+# Pipes whose registers run ahead of the top's on extracted wires, see below
+set register_mean  [mean_insertion clk slow]
+set pipe_insertion $::env(PIPE_INSERTION_SLOW)
+set early_pipes 0
+foreach index {0 1 2 3} {
+    if {[pin_arrival u_pipe$index/clk slow] + $pipe_insertion < $register_mean} {
+        incr early_pipes
+    }
+}
+
 # Setup and hold each keep 8 ps in hand, which covers the difference between
 # this extraction and sign-off's and the few ps that flat timing of the pipes
 # adds to hold.
@@ -34,7 +44,7 @@ set setup_wns [sta::worst_slack -max -corner slow]
 set hold_wns  [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
 puts [format "eco: extracted setup %.1f ps, hold %.1f ps" $setup_wns $hold_wns]
 
-if {$setup_wns >= $setup_margin && $hold_wns >= $hold_margin} {
+if {$setup_wns >= $setup_margin && $hold_wns >= $hold_margin && $early_pipes == 0} {
     puts "eco: nothing to repair"
     file copy -force $reports/route_drc.rpt $reports/eco_drc.rpt
     write_db $::env(STAGE_OUT)
@@ -59,6 +69,47 @@ proc cell_states {} {
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Pipes balanced again on extracted wires
+# ----------------------------------------------------------------------------
+# The clock tree stage balances each pipe against the top's registers with
+# placement parasitics, and extraction adds about three times as much delay
+# to the top's long tree as to the short branches in front of the pipes.
+# Buffers therefore go in front of each pipe's clock pin again until the
+# pipe's mean register arrival, the pin's arrival plus the pipe's own tree,
+# is within half a buffer of the top's registers at the slow corner.
+set pipe_buffer BUFx4_ASAP7_75t_L
+foreach index {0 1 2 3} {
+    set pin [get_pins u_pipe$index/clk]
+    set driver [[[[$block findInst u_pipe$index] findITerm clk] getNet] getFirstOutput]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set arrival [expr {[pin_arrival u_pipe$index/clk slow] + $pipe_insertion}]
+    set step 0.0
+    set added 0
+    while {$arrival + $step / 2 < $register_mean} {
+        if {$added >= 6} {
+            error [format "eco: u_pipe%d at %.1f ps after %d buffers, registers at %.1f ps" \
+                $index $arrival $added $register_mean]
+        }
+        insert_buffer -load_pins $pin -buffer_cell $pipe_buffer \
+            -location [list [ord::dbu_to_microns $driver_x] [expr {[ord::dbu_to_microns $driver_y] - 1.0 - $added}]] \
+            -buffer_name u_pipe${index}_balance -net_name u_pipe${index}_balance
+        incr added
+        foreach corner {slow fast} {
+            read_spef -corner $corner $spef
+        }
+        set previous $arrival
+        set arrival [expr {[pin_arrival u_pipe$index/clk slow] + $pipe_insertion}]
+        set step [expr {$arrival - $previous}]
+    }
+    puts [format "eco: u_pipe%d clock pin behind %d more buffers, registers at %.1f ps against %.1f ps" \
+        $index $added $arrival $register_mean]
+}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 join_regions
