@@ -179,3 +179,38 @@ and counts from the top's own registers, saw neither miss.
 Both misses stand in ``signoff/pending``. The fix is to balance the pipes'
 clock pins again after routing, on extracted parasitics, as a scripted ECO
 on the routed database, and it must be judged by a whole run.
+
+6 Balance after routing
+=======================
+
+Commit 533b3f0 makes the repair stage after routing measure each pipe on
+extracted wires and put BUFx4 buffers in front of its clock pin until the
+pipe's mean register arrival is within half a buffer of the top's, ahead of
+the stage's timing repair and incremental routing. On the layout of section 3 it
+added one buffer a pipe:
+
+.. code-block:: text
+
+   eco: u_pipe0 clock pin behind 1 more buffers, registers at 548.8 ps against 547.2 ps
+   eco: u_pipe3 clock pin behind 1 more buffers, registers at 545.0 ps against 547.2 ps
+   eco: 1312 cells changed, 2320 nets to route again
+
+The routed result was exported and extracted by the sign-off command's
+parasitics check alone (``--only parasitics``), and the own flat timing
+check then passed in both modes at both corners:
+
+==============================  ===================  ===================
+Figure (own flat timing)        Commit 4f37f1c       Commit 533b3f0
+==============================  ===================  ===================
+Pipes' mean arrival, SS         532.6 to 542.5 ps    557.5 to 567.9 ps
+Top's mean arrival, SS          570.7 ps             570.7 ps
+Port skew between levels, SS    60.06 ps (fails)     44.91 ps
+Setup, func SS                  +37.7 ps             +16.2 ps
+Hold, func FF                   -11.08 ps (fails)    +0.78 ps
+==============================  ===================  ===================
+
+The flow's own figures after the stage were setup +9.5 ps at SS and hold
++10.8 ps at FF, with no router marker. The hold margin of the flat check at
+FF is under 1 ps on the ``qin_quad`` inputs, and the whole sign-off run of
+this layout has not been made, so the two rows stay in ``signoff/pending``
+until it is.

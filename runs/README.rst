@@ -71,6 +71,9 @@ No.  Record                   Commit   Stage reached     WNS (ps)   TNS (ps)    
 23   ROB macro clock branch   4f37f1c  slice sign-off    +10.4      0            +10.6     2,757     0      die 799.31 x 160.38
      and sign-off                      (PASS; own flat                                                      um, 51.5% used
                                        timing failed)
+24   ROB macro clock branch   533b3f0  slice GDS; own    +9.5       0            +10.8     --        0      die 799.31 x 160.38
+     and sign-off                      flat timing only                                                     um
+                                       (pass)
 ===  =======================  =======  ================  =========  ===========  ========  ========  =====  ====================
 
 The slice's overflow counts the tracks by which global routing exceeds the
