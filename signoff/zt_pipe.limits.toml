@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline frozen with the RTL: 172.96 x 80.19 um, cells and macros at 52% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 13870

@@ -79,5 +79,10 @@ figure = "bench_reorder_share"
 min = 0.125
 
 [[goal]]
-figure = "bench_max_notice_latency_cycles"
+figure = "bench_notice_latency_cycles"
 max = 8
+
+# Outline frozen with the RTL: 799.31 x 160.38 um, four pipes in a row at 4.98:1
+[[goal]]
+figure = "die_area_um2"
+max = 128200

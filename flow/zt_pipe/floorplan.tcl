@@ -45,34 +45,20 @@ set macro_width  [ord::dbu_to_microns [$macro getWidth]]
 set macro_height [ord::dbu_to_microns [$macro getHeight]]
 
 # ----------------------------------------------------------------------------
-# Outline from the slice's shape
+# Outline
 # ----------------------------------------------------------------------------
-# The slice is four pipes of die w x h in a row, three channels of at most
-# 12 um and a hub of about 70 um, with a north strip of 50 um and a south
-# strip of 30 um along its length. At 5:1 that gives
-#
-#   4w + 3*12 + 70 = 5 (h + 50 + 30),  so  w = (5h + 294) / 4
-#
-# and with the core area A (cells and macros at 52%) and the die margin m,
-#
-#   (w - 2m)(h - 2m) = A
-#
-# which is a quadratic in h. At 16 tiles (A about 12,700 um2) the pipe comes
-# out at about 173 x 80 um and the slice at about 797 x 159 um. The core
-# height is rounded up to whole rows and the width to whole sites. The strips
-# and the hub are the slice floorplan's.
-set utilization  0.52
-set slice_ratio  5.0
-set pipes        4
-set channel      12.0
-set hub_width    70.0
-set north_strip  50.0
-set south_strip  30.0
-
-# Gaps and margins of eight rows (2.16 um) are also whole M4 pitches (48 nm),
+# The outline is frozen with the RTL and no longer follows the netlist's cell
+# area, so that a later netlist cannot move it. Its derivation from the
+# slice's 5:1 shape and the 52% start is in the specification's floorplan
+# section. The core is 3,123 sites by 281 rows (168.642 x 75.87 um) inside a
+# margin of eight rows (2.16 um), which is also a whole number of M4 pitches,
 # so the macros' M4 pins fall on routing tracks.
+set core_sites  3123
+set core_rows   281
 set macro_gap   [expr {8 * $row_height}]
 set die_margin  [expr {8 * $row_height}]
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 
 set cell_area  0.0
 set macro_area 0.0
@@ -85,20 +71,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# w = a h + b, then (a h + b - 2m)(h - 2m) = A
-set a [expr {$slice_ratio / $pipes}]
-set b [expr {($slice_ratio * ($north_strip + $south_strip) - ($pipes - 1) * $channel - $hub_width) / $pipes}]
-set c [expr {$b - 2 * $die_margin}]
-set p [expr {$c - 2 * $die_margin * $a}]
-set q [expr {-2 * $die_margin * $c - $core_area}]
-set die_height [expr {(-$p + sqrt($p * $p - 4 * $a * $q)) / (2 * $a)}]
-
-set core_height [expr {$die_height - 2 * $die_margin}]
-set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
-set core_width  [expr {$core_area / $core_height}]
-set core_width  [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 set column_height [expr {$banks * $macro_height + ($banks - 1) * $macro_gap}]
 if {$column_height > $core_height} {
@@ -112,12 +85,8 @@ set core_uy [expr {$core_ly + $core_height}]
 set die_ux  [expr {$core_ux + $die_margin}]
 set die_uy  [expr {$core_uy + $die_margin}]
 
-set slice_width  [expr {$pipes * $die_ux + ($pipes - 1) * $channel + $hub_width}]
-set slice_height [expr {$die_uy + $north_strip + $south_strip}]
-puts [format "floorplan: slice %.1f x %.1f um, ratio %.2f" \
-    $slice_width $slice_height [expr {$slice_width / $slice_height}]]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height $die_ux $die_uy]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height $die_ux $die_uy [expr {100 * $utilization}]]
 
 initialize_floorplan -site $kit(site) \
     -die_area  [list 0 0 $die_ux $die_uy] \

@@ -109,12 +109,14 @@ if {![llength $regs_cells]} {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Outline with the 16-tile pipe, whose view is 172.962 x 80.19 um:
+# The outline is frozen with the RTL at 14,802 sites by 594 rows (799.308 x
+# 160.38 um) and no longer follows the netlist's cell area, so that a later
+# netlist cannot move it. Its derivation (pipes, channels, strips and a hub
+# sized for the top's logic at half density) is in the specification's
+# floorplan section:
 #   pipes and channels  4 x 172.962 + 3 x 11.934 = 727.65 um
 #   height              29.952 south + 80.19 pipe + 50.238 north = 160.38 um
-#   hub                 16.72 ROB column + 2.0 halo + 4,244 um2 of top logic
-#                       at half density over 160.38 um = 71.66 um
-#   die                 799.31 x 160.38 um, aspect ratio 4.98
+#   hub                 16.72 ROB column + 2.0 halo + top logic = 71.66 um
 # The strips carry the long buses, about 820 wires in the north and 600 in
 # the south. At 30 and 20 um, where the buses alone would fill about 75% and
 # 82% of the M4 and M6 tracks, global routing overflowed along both strips
@@ -122,26 +124,26 @@ if {![llength $regs_cells]} {
 # 28 um the distribution bus still detoured to 2.7 times its length, and
 # setup missed by 268 ps after repair at global route. At 50 and 30 um the
 # same repair leaves under 5 ps.
+set die_sites    14802
+set die_rows     594
+set pipe_frozen  {172.962 80.19}
 set channel_max  12.0
-set north_target 50.0
-set south_target 30.0
 set halo         2.0
+set density      0.5
+
+if {abs($pipe_width - [lindex $pipe_frozen 0]) > 1e-3 || abs($pipe_height - [lindex $pipe_frozen 1]) > 1e-3} {
+    error "floorplan: the pipe view is [format %.3f $pipe_width] x [format %.3f $pipe_height] um, not the frozen $pipe_frozen"
+}
 
 # Blocks stand on the top's track grid, x on the common pitch of M3 and M5
 # (0.036 and 0.048 um), where the pipe's pins are, and y on the common pitch
 # of M4 and M6, so that their pins meet the top's tracks.
 set x_grid 0.144
 set y_grid 0.192
-set south_strip [expr {round($south_target / $y_grid) * $y_grid}]
-set die_height  [expr {ceil(($south_strip + $pipe_height + $north_target) / $row_height) * $row_height}]
+set die_width   [expr {$die_sites * $site_width}]
+set die_height  [expr {$die_rows * $row_height}]
+set south_strip [expr {round(30.0 / $y_grid) * $y_grid}]
 set north_strip [expr {$die_height - $south_strip - $pipe_height}]
-
-# The hub is sized to hold the top's logic at half density beside the ROB
-# column, which leaves room for the clock tree, repair and scan. The register
-# block's cells are left out, because they stand at the west end.
-set density     0.5
-set hub_logic   [expr {$logic_area / $density / $die_height}]
-set hub_width   [expr {ceil(($column_width + $halo + $hub_logic) / $site_width) * $site_width}]
 
 set pipe_x [list 0.0]
 foreach index {1 2 3} {
@@ -149,7 +151,10 @@ foreach index {1 2 3} {
     lappend pipe_x [expr {floor(($west + $pipe_width + $channel_max) / $x_grid) * $x_grid}]
 }
 set hub_x     [expr {[lindex $pipe_x end] + $pipe_width}]
-set die_width [expr {ceil(($hub_x + $hub_width) / $site_width) * $site_width}]
+set hub_width [expr {$die_width - $hub_x}]
+puts [format "floorplan: die %.3f x %.3f um, hub %.2f um wide, top logic at %.0f%% of the hub beside the ROB column" \
+    $die_width $die_height $hub_width \
+    [expr {100 * $logic_area / (($hub_width - $column_width - $halo) * $die_height)}]]
 
 # The core leaves one row free along the north and south edges. The grid's
 # via stacks on the outermost rails would otherwise stand on the M5 pins of
