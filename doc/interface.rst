@@ -64,7 +64,10 @@ Port                      Bits  Dir  Edge   Function
 
 Outside delays in the ``func`` mode are 450 ps for ``qin_``, 500 ps for
 ``ntc_`` and ``xdr_``, 400 ps for ``l2_`` and ``cb_``, and 1000 ps of the
-2000 ps period for ``axi_``.
+2000 ps period for ``axi_``. The core reset ``rst_n`` takes 500 ps, the
+budget of the core interfaces, because the chip distributes it to 24 slices.
+It is registered beside its pin, so the slice needs little of the cycle. The
+control reset takes the AXI budget.
 
 2 Records
 =========

@@ -79,12 +79,17 @@ set_output_delay {*}$core    -min 0    [get_ports {l2_req_valid l2_req_write l2_
 set_input_delay  {*}$core    -max 400  [get_ports {l2_req_ready l2_rsp_valid l2_rsp_data*}]
 set_input_delay  {*}$core    -min 0    [get_ports {l2_req_ready l2_rsp_valid l2_rsp_data*}]
 
-# Core reset and scan chains. The scan pins of each chain stand on the south
-# edge beside the pipe or hub that holds it, and rst_n ends in registers
-# beside its pin at the hub, so the register outside is taken to stand at the
+# Core reset. The chip distributes it to 24 slices, so it takes the budget of
+# the core interfaces. It ends in registers beside its pin at the hub, which
+# leave the rest of the cycle to the flight.
+set_input_delay  {*}$core    -max 500  [get_ports rst_n]
+set_input_delay  {*}$core    -min 0    [get_ports rst_n]
+
+# Scan chains. The scan pins of each chain stand on the south edge beside the
+# pipe or hub that holds it, so the register outside is taken to stand at the
 # edge.
-set_input_delay  {*}$core    -max 100  [get_ports {rst_n scan_in*}]
-set_input_delay  {*}$core    -min 0    [get_ports {rst_n scan_in*}]
+set_input_delay  {*}$core    -max 100  [get_ports scan_in*]
+set_input_delay  {*}$core    -min 0    [get_ports scan_in*]
 set_output_delay {*}$core    -max 100  [get_ports scan_out*]
 set_output_delay {*}$core    -min 0    [get_ports scan_out*]
 

@@ -47,11 +47,18 @@ stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
 
 # Port budgets that the specification leaves to the implementation
-# rst_n ends in the hub's reset registers beside its pin, and the scan pins
-# of each chain sit beside the partition that holds it, so these ports keep
-# 900 ps of the cycle inside the slice.
+# rst_n takes the budget of the core interfaces, because the chip's reset
+# distribution reaches 24 slices, and ends in the hub's reset registers
+# beside its pin.
 [[timing.port]]
-name      = ["rst_n", "scan_in*"]
+name      = ["rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+
+# The scan pins of each chain sit beside the partition that holds it, so
+# they keep 900 ps of the cycle inside the slice.
+[[timing.port]]
+name      = ["scan_in*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.1]
 
