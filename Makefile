@@ -171,7 +171,7 @@ PIPE_FIGURES   := $(PIPE_REPORTS)/final_figures.rpt
 PIPE_GDS       := $(PIPE_FINAL)/zt_pipe.gds
 PIPE_ROUTED_PICTURE := $(PIPE_REPORTS)/zt_pipe.routed.png
 
-PIPE_LATE_INPUTS := flow/zt_pipe/corners.tcl flow/zt_pipe/figures.tcl $(PIPE_SDC) $(KIT_TCL)
+PIPE_LATE_INPUTS := flow/zt_pipe/corners.tcl flow/zt_pipe/figures.tcl flow/extract.tcl $(PIPE_SDC) $(KIT_TCL)
 PIPE_LATE_SUMS   := $(addprefix $(PIPE_DIR)/,cts.sum route.sum final.sum)
 
 .PHONY: cts-pipe route-pipe final-pipe signoff-pipe

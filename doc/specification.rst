@@ -590,6 +590,13 @@ routing, and at 40 and 28 um the distribution bus detoured to 2.7 times its
 length. The pipe was then reshaped from 147.37 x 92.88 um to its present
 outline to keep the slice at 5 to 1 with the wider strips.
 
+Both outlines are frozen with the RTL. The floorplan scripts take them as
+fixed values (the pipe's core as 3,123 sites by 281 rows, the slice's die as
+14,802 sites by 594 rows) and no longer derive them from the netlist's cell
+area, so a later netlist cannot move them. The pipe's script reports the
+utilization that the netlist gives in the frozen core, and the slice's
+script stops when the pipe's view is not the frozen 172.96 x 80.19 um.
+
 Placement gathers the top's units in the strips above and below the middle
 pipes, where they are nearest to all four pipes, rather than in the east
 column, which holds only the ROB macros and a few cells. The pins follow that
@@ -623,16 +630,36 @@ no flop needs an asynchronous pin.
 
 The ``clk`` tree reaches each pipe's clock pin early enough that the pipe's
 registers meet the top's registers at their mean arrival. The pipe's own run
-gives its tree delay from the cells at its clock pin to its registers' mean
-(184.7 ps at SS), without the driving cell that its constraints put at that
-pin, and buffers in front of each pipe's clock pin make up the rest, first
-on placement estimates and again after routing on extracted wires. The
-``ctl_clk`` tree serves only the register block and is delayed at its root to
-the ``clk`` insertion. The ROB macros stand about 200 um east of the nearest
-leaf buffer, so their clock pins hang on a branch of their own: a buffer
-beside each pin, a fan-out buffer in front of the column, and repeaters every
-50 um back to a tree buffer that is early enough. Delay buffers in front of
-the fan-out buffer bring the macros to the registers' mean arrival.
+gives its tree delay from the cells at its clock pin to its registers' mean,
+without the driving cell that its constraints put at that pin, and buffers
+in front of each pipe's clock pin make up the rest, first on placement
+estimates and again after routing on extracted wires. After routing the
+buffer that drives each pipe's pin is sized, among the tree's buffers, to the
+least offset over the slow and fast corners, because the pipe's tree is a
+smaller share of its insertion than the top's and the two scale differently
+between the corners.
+
+The ``ctl_clk`` tree serves only the register block and is delayed at its
+root to the ``clk`` insertion, at the tree and again after routing. The ROB
+macros stand about 200 um east of the nearest leaf buffer, so their clock
+pins hang on a branch of their own: a buffer beside each pin, a fan-out
+buffer in front of the column, and repeaters every 50 um back to a tree
+buffer that is early enough. Delay buffers in front of the fan-out buffer
+bring the macros to the registers' mean arrival.
+
+The routed layouts are extracted by OpenROAD from their DEF, as sign-off
+extracts them, with the platform's via resistance. The router's own
+extractor gave the slice's clock trunks up to 13% less capacitance, which
+put the top's registers 16 ps earlier than sign-off saw them, so the balance
+after routing aimed at the wrong arrival.
+
+The input budgets count from the registers' mean arrival with no outside
+delay at hold. The net from each input port to its buffer is kept from
+timing repair, so hold delay goes only on the branches behind the buffer
+that need it, and a setup-critical branch carries none. After routing the
+inputs' hold is repaired against the earlier of two references: the top's
+register mean, which the slice's constraints use, and the mean of every
+register of both levels, which flat timing across the hierarchy uses.
 
 The pipe grid runs from M1 rails to straps on M5 and M6, which are its supply
 pins. The top grid adds M7 straps and an M8 and M9 mesh fed at bump points.

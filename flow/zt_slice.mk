@@ -151,10 +151,16 @@ PIPE_LIB_FAST   := $(PIPE_VIEWS)/zt_pipe_fast.lib
 # The clock tree balances the pipes' registers against the top's by the
 # pipe's own tree at the slow corner, from its clk pin to the mean register,
 # which its own run measures without the driving cell at the pin.
+# The repair stage after routing also balances at the fast corner and
+# estimates the flat mean arrival, for which it needs the pipe's register
+# count.
 PIPE_INSERTION_SLOW  = $(shell awk '$$1 == "clock_tree_slow_ps" {print $$2}' $(PIPE_FIGURES))
+PIPE_INSERTION_FAST  = $(shell awk '$$1 == "clock_tree_fast_ps" {print $$2}' $(PIPE_FIGURES))
+PIPE_REGISTERS       = $(shell awk '$$1 == "clock_registers" {print $$2}' $(PIPE_FIGURES))
 
-SLICE_LATE_ENV    = $(SLICE_ENV) PIPE_LIB_FAST=$(PIPE_LIB_FAST) PIPE_INSERTION_SLOW=$(PIPE_INSERTION_SLOW)
-SLICE_LATE_INPUTS := flow/zt_slice/corners.tcl flow/zt_slice/figures.tcl flow/zt_slice/regions.tcl \
+SLICE_LATE_ENV    = $(SLICE_ENV) PIPE_LIB_FAST=$(PIPE_LIB_FAST) PIPE_INSERTION_SLOW=$(PIPE_INSERTION_SLOW) \
+    PIPE_INSERTION_FAST=$(PIPE_INSERTION_FAST) PIPE_REGISTERS=$(PIPE_REGISTERS)
+SLICE_LATE_INPUTS := flow/zt_slice/corners.tcl flow/zt_slice/figures.tcl flow/zt_slice/regions.tcl flow/extract.tcl \
     $(SLICE_SDC) $(KIT_TCL) $(PIPE_LEF) $(PIPE_LIB_SLOW) $(PIPE_LIB_FAST) $(PIPE_FIGURES)
 SLICE_LATE_SUMS   := $(addprefix $(SLICE_DIR)/,cts.sum route.sum eco.sum final.sum)
 

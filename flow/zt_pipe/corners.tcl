@@ -68,4 +68,22 @@ read_constraints $::env(PIPE_SDC)
 source $kit(set_rc)
 set_wire_rc -clock -layer M5
 
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# Extraction runs in OpenROAD on the routed DEF, as sign-off's does. The
+# router's own extractor gave the slice's clock trunks up to 13% less
+# capacitance, which put the top's registers 16 ps earlier than sign-off.
+set extract_script [file join [file dirname [file dirname [info script]]] extract.tcl]
+
+proc extract_from_def {def spef log} {
+    set ::env(EXTRACT_DEF)        $def
+    set ::env(EXTRACT_SPEF)       $spef
+    set ::env(EXTRACT_VT)         $::env(PIPE_VT)
+    set ::env(EXTRACT_BLOCK_LEFS) ""
+    if {[catch {exec openroad -no_init -no_splash -threads $::env(THREADS) -exit $::extract_script >& $log} result]} {
+        error "extraction of $def failed, see $log: $result"
+    }
+}
+
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}

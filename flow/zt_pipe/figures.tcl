@@ -29,6 +29,9 @@ proc write_figures {file} {
         set low  [tcl::mathfunc::min {*}$times]
         set high [tcl::mathfunc::max {*}$times]
         lappend rows [list clock_insertion_${corner}_ps $mean]
+        if {$corner eq "slow"} {
+            lappend rows [list clock_registers [llength $times]]
+        }
 
         # The tree alone, from the cells at the clk pin on. Their arrival
         # holds the driving cell of the SDC, which the top's tree replaces.

@@ -27,9 +27,7 @@ write_verilog -remove_cells $physical $::env(FINAL_NETLIST)
 # Extraction
 # ----------------------------------------------------------------------------
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit(rcx_rules)
-write_spef $::env(FINAL_SPEF)
+extract_from_def $::env(FINAL_DEF) $::env(FINAL_SPEF) $reports/final_extract.log
 
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(FINAL_SPEF)

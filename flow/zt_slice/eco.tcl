@@ -16,22 +16,35 @@ set reports $::env(REPORT_DIR)
 # The global routes leave a few ps of error on the L2 input paths and on
 # hold inside the hub, so the last misses are found here on extracted wires.
 set spef [file rootname $::env(STAGE_OUT)].spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit(rcx_rules)
-write_spef $spef
+extract_from_def [file rootname $::env(STAGE_IN)].def $spef $reports/eco_extract.log
 read_constraints $::env(SLICE_SDC)
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
 write_figures $reports/eco_before_figures.rpt
 
-# Pipes whose registers run ahead of the top's on extracted wires, see below
-set register_mean  [mean_insertion clk slow]
-set pipe_insertion $::env(PIPE_INSERTION_SLOW)
-set early_pipes 0
+# Pipes whose registers stand off the top's on extracted wires, see below.
+# A pipe's offset is its mean register arrival, the pin's arrival plus the
+# pipe's own tree, less the top's register mean, at one corner.
+set register_mean(slow)  [mean_insertion clk slow]
+set register_mean(fast)  [mean_insertion clk fast]
+set pipe_insertion(slow) $::env(PIPE_INSERTION_SLOW)
+set pipe_insertion(fast) $::env(PIPE_INSERTION_FAST)
+set balance_tolerance 3.0
+
+proc pipe_offset {index {corner slow}} {
+    upvar #0 register_mean register_mean pipe_insertion pipe_insertion
+    return [expr {[pin_arrival u_pipe$index/clk $corner] + $pipe_insertion($corner) - $register_mean($corner)}]
+}
+
+proc pipe_score {index} {
+    return [expr {max(abs([pipe_offset $index slow]), abs([pipe_offset $index fast]))}]
+}
+
+set unbalanced_pipes 0
 foreach index {0 1 2 3} {
-    if {[pin_arrival u_pipe$index/clk slow] + $pipe_insertion < $register_mean} {
-        incr early_pipes
+    if {[pipe_score $index] > $balance_tolerance} {
+        incr unbalanced_pipes
     }
 }
 
@@ -44,7 +57,7 @@ set setup_wns [sta::worst_slack -max -corner slow]
 set hold_wns  [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
 puts [format "eco: extracted setup %.1f ps, hold %.1f ps" $setup_wns $hold_wns]
 
-if {$setup_wns >= $setup_margin && $hold_wns >= $hold_margin && $early_pipes == 0} {
+if {$setup_wns >= $setup_margin && $hold_wns >= $hold_margin && $unbalanced_pipes == 0} {
     puts "eco: nothing to repair"
     file copy -force $reports/route_drc.rpt $reports/eco_drc.rpt
     write_db $::env(STAGE_OUT)
@@ -74,37 +87,170 @@ global_route -start_incremental
 # Pipes balanced again on extracted wires
 # ----------------------------------------------------------------------------
 # The clock tree stage balances each pipe against the top's registers with
-# placement parasitics, and extraction adds about three times as much delay
-# to the top's long tree as to the short branches in front of the pipes.
-# Buffers therefore go in front of each pipe's clock pin again until the
-# pipe's mean register arrival, the pin's arrival plus the pipe's own tree,
-# is within half a buffer of the top's registers at the slow corner.
-set pipe_buffer BUFx4_ASAP7_75t_L
-foreach index {0 1 2 3} {
-    set pin [get_pins u_pipe$index/clk]
-    set driver [[[[$block findInst u_pipe$index] findITerm clk] getNet] getFirstOutput]
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set arrival [expr {[pin_arrival u_pipe$index/clk slow] + $pipe_insertion}]
-    set step 0.0
-    set added 0
-    while {$arrival + $step / 2 < $register_mean} {
-        if {$added >= 6} {
-            error [format "eco: u_pipe%d at %.1f ps after %d buffers, registers at %.1f ps" \
-                $index $arrival $added $register_mean]
-        }
-        insert_buffer -load_pins $pin -buffer_cell $pipe_buffer \
-            -location [list [ord::dbu_to_microns $driver_x] [expr {[ord::dbu_to_microns $driver_y] - 1.0 - $added}]] \
-            -buffer_name u_pipe${index}_balance -net_name u_pipe${index}_balance
-        incr added
-        foreach corner {slow fast} {
-            read_spef -corner $corner $spef
-        }
-        set previous $arrival
-        set arrival [expr {[pin_arrival u_pipe$index/clk slow] + $pipe_insertion}]
-        set step [expr {$arrival - $previous}]
+# placement parasitics, which leaves each pipe some ps off. A pipe early at
+# the slow corner gets buffers in front of its clock pin until it is no
+# longer early. The buffers in front of the pin are then sized, among the
+# buffers of both Vts, to the least offset over both corners. The pipes' trees
+# are a smaller share of their insertion than the top's, so a pipe balanced
+# at the slow corner stands a few ps early at the fast one. One whole buffer
+# moved a pipe by about 30 ps, so without the sizing a pipe could end up
+# 30 ps late.
+set pipe_buffer  BUFx4_ASAP7_75t_L
+set pipe_sizes {}
+foreach tag {L R} {
+    foreach drive {2 3 4 5 6f 8 10 12f} {
+        lappend pipe_sizes BUFx${drive}_ASAP7_75t_$tag
     }
-    puts [format "eco: u_pipe%d clock pin behind %d more buffers, registers at %.1f ps against %.1f ps" \
-        $index $added $arrival $register_mean]
+}
+
+proc read_parasitics {} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::spef
+    }
+}
+
+# Sizes each balance buffer in front of the pin, the pin's driver first, to
+# the least offset over both corners. A size changes the nets' loads but not
+# their wires, so the parasitics stand.
+proc size_chain {index} {
+    set block [ord::get_db_block]
+    set net   [[[$block findInst u_pipe$index] findITerm clk] getNet]
+    set sizes {}
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp "^u_pipe${index}_(clock|balance)" [$inst getName]]} break
+        set best [[$inst getMaster] getName]
+        set best_score [pipe_score $index]
+        foreach size $::pipe_sizes {
+            replace_cell [$inst getName] $size
+            set score [pipe_score $index]
+            if {$score < $best_score} {
+                set best_score $score
+                set best $size
+            }
+        }
+        replace_cell [$inst getName] $best
+        lappend sizes [string map {_ASAP7_75t {}} $best]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return [join $sizes ,]
+}
+
+foreach index {0 1 2 3} {
+    set pin   [get_pins u_pipe$index/clk]
+    set start [format "%.1f and %.1f" [pipe_offset $index slow] [pipe_offset $index fast]]
+    set added 0
+    set sized [size_chain $index]
+    while {[pipe_offset $index slow] < -$balance_tolerance} {
+        if {$added >= 6} {
+            error [format "eco: u_pipe%d %.1f ps off after %d buffers" $index [pipe_offset $index] $added]
+        }
+        set score_before [pipe_score $index]
+        set driver [[[[$block findInst u_pipe$index] findITerm clk] getNet] getFirstOutput]
+        lassign [$driver getAvgXY] found driver_x driver_y
+        insert_buffer -load_pins $pin -buffer_cell $pipe_buffer \
+            -location [list [ord::dbu_to_microns $driver_x] [expr {[ord::dbu_to_microns $driver_y] - 1.0}]] \
+            -buffer_name u_pipe${index}_balance -net_name u_pipe${index}_balance
+        set buffer [[[[[$block findInst u_pipe$index] findITerm clk] getNet] getFirstOutput] getInst]
+        read_parasitics
+        set sized [size_chain $index]
+
+        # A buffer that leaves the pipe further off than before comes out again
+        if {[pipe_score $index] >= $score_before} {
+            remove_buffers [get_cells [$buffer getName]]
+            read_parasitics
+            set sized [size_chain $index]
+            break
+        }
+        incr added
+    }
+    puts [format "eco: u_pipe%d %.1f ps (slow) and %.1f ps (fast) off the top's registers behind %d more buffers, sized %s, was %s ps" \
+        $index [pipe_offset $index slow] [pipe_offset $index fast] $added $sized $start]
+}
+
+# ----------------------------------------------------------------------------
+# ctl_clk held to clk on extracted wires
+# ----------------------------------------------------------------------------
+# Extraction adds more to the long clk tree than to the short ctl_clk tree
+# with its delay buffers, so ctl_clk comes out about 20 ps early. Buffers go
+# in front of the delay chain, as at the tree, and the first is sized to the
+# least offset at the slow corner.
+proc control_offset {} {
+    return [expr {[mean_insertion ctl_clk slow] - $::register_mean(slow)}]
+}
+
+set control_start [control_offset]
+set added 0
+while {[control_offset] < -$balance_tolerance && $added < 4} {
+    set offset_before [control_offset]
+    foreach iterm [[[$block findBTerm ctl_clk] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] chain_x chain_y
+        }
+    }
+    insert_buffer -net [[$block findBTerm ctl_clk] getNet] -buffer_cell $pipe_buffer \
+        -location [list [ord::dbu_to_microns $chain_x] [expr {[ord::dbu_to_microns $chain_y] + 1.0}]] \
+        -buffer_name ctl_clk_balance -net_name ctl_clk_balance
+    foreach iterm [[[$block findBTerm ctl_clk] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    read_parasitics
+    set best      [[$buffer getMaster] getName]
+    set best_gap  [expr {abs([control_offset])}]
+    foreach size $pipe_sizes {
+        replace_cell [$buffer getName] $size
+        if {abs([control_offset]) < $best_gap} {
+            set best_gap [expr {abs([control_offset])}]
+            set best $size
+        }
+    }
+    replace_cell [$buffer getName] $best
+    if {abs([control_offset]) >= abs($offset_before)} {
+        remove_buffers [get_cells [$buffer getName]]
+        read_parasitics
+        break
+    }
+    incr added
+}
+puts [format "eco: ctl_clk %.1f ps off clk behind %d more buffers, was %.1f ps" [control_offset] $added $control_start]
+
+# ----------------------------------------------------------------------------
+# Input budgets from the flat mean arrival
+# ----------------------------------------------------------------------------
+# The slice's input budgets count from the top's register mean, and flat
+# timing across both levels counts them from the mean of every register,
+# which the pipes hold four fifths of. Where the flat mean comes earlier, the
+# inputs' hold is repaired against it, so that both readings keep the margin.
+set top_registers [dict size [dict get [::clock_arrival::sinks clk] slow]]
+set pipe_registers $::env(PIPE_REGISTERS)
+set flat_shift 0.0
+foreach corner {slow fast} {
+    set sum [expr {$top_registers * $register_mean($corner)}]
+    foreach index {0 1 2 3} {
+        set sum [expr {$sum + $pipe_registers * ($register_mean($corner) + [pipe_offset $index $corner])}]
+    }
+    set flat_mean [expr {$sum / ($top_registers + 4 * $pipe_registers)}]
+    set flat_shift [expr {max($flat_shift, $register_mean($corner) - $flat_mean)}]
+    puts [format "eco: flat mean %.1f ps against the top's %.1f ps at %s" $flat_mean $register_mean($corner) $corner]
+}
+set core_inputs {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {clk ctl_clk scan_en ctl_rst_n} || [string match axi_* $name]} continue
+    lappend core_inputs $port
+}
+if {$flat_shift > 0} {
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$flat_shift}] $core_inputs
+    read_parasitics
+    puts [format "eco: hold of %d core inputs repaired %.1f ps ahead of the top's mean" [llength $core_inputs] $flat_shift]
 }
 
 # ----------------------------------------------------------------------------
