@@ -17,6 +17,19 @@ set reports $::env(REPORT_DIR)
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+
+# Hold delay on the net from an input port to its buffer delays every branch
+# behind it, the setup-critical ones too (l2_rsp_valid carried five hold
+# buffers there in front of the fill credit counters). These nets are kept
+# from repair, so hold buffers go on the branches that need them. The clock
+# ports are left to the tree builder.
+set kept_stems 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ctl_clk}} continue
+    [$bterm getNet] setDoNotTouch 1
+    incr kept_stems
+}
+puts "cts: $kept_stems input port nets kept from repair"
 join_regions
 detailed_placement
 

@@ -27,6 +27,12 @@ set_global_routing_layer_adjustment M2-M7 0.15
 # Without -allow_congestion the router stops on any overflow that is left.
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The port budgets' reference pins are taken again on the routes. Those of
+# the session's start were chosen without wires, and on the routes one stood
+# 6 ps from the registers' mean at the slow corner.
+read_constraints $::env(SLICE_SDC)
+estimate_parasitics -global_routing
 write_figures $reports/global_route_figures.rpt
 
 # ----------------------------------------------------------------------------
@@ -51,6 +57,8 @@ foreach round {1 2} {
     join_regions
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_$round.rpt
+    estimate_parasitics -global_routing
+    read_constraints $::env(SLICE_SDC)
     estimate_parasitics -global_routing
     write_figures $reports/global_route_repaired_figures_$round.rpt
 }
