@@ -236,6 +236,8 @@ signoff-pipe: $(PIPE_FINAL_DEF) $(PIPE_GDS)
 # Top level
 # ----------------------------------------------------------------------------
 -include flow/zt_slice.mk
+-include flow/zt_slice_reports.mk
+-include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Own checks of the routed levels
@@ -247,18 +249,56 @@ include flow/checks_timing.mk
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Each level's routed GDS, netlist, parasitics and constraints by mode, and
-# the pipe's abstract and timing views, gathered in one folder a level.
-HANDOFF := $(BUILD)/handoff
+# Each level's GDS, abstract, timing views, netlist, parasitics and
+# stand-alone constraints, gathered in one folder a level and listed with
+# the stage that wrote each and the commit. The views need the routed
+# layouts, so they are made in a make of their own once both stand.
+HANDOFF          := $(BUILD)/handoff
+HANDOFF_MANIFEST := $(HANDOFF)/MANIFEST.txt
 
-.PHONY: handoff
+.PHONY: handoff handoff-views
 handoff: final-slice
+	@$(MAKE) --no-print-directory handoff-views
+
+handoff-views: $(PIPE_GDS) $(PIPE_LEF) $(PIPE_LIBS) $(PIPE_FINAL_NETLIST) $(PIPE_SPEF) $(PIPE_HANDOFF_SDC) \
+    $(SLICE_GDS) $(SLICE_LEF) $(SLICE_LIBS) $(SLICE_FINAL_NETLIST) $(SLICE_SPEF) $(SLICE_HANDOFF_SDC)
+	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/zt_pipe $(HANDOFF)/zt_slice
-	@cp $(PIPE_GDS) $(PIPE_FINAL_NETLIST) $(PIPE_SPEF) $(PIPE_LEF) $(PIPE_LIBS) \
-	    sdc/zt_pipe.func.sdc sdc/zt_pipe.shift.sdc $(HANDOFF)/zt_pipe/
-	@cp $(SLICE_GDS) $(SLICE_FINAL_NETLIST) $(SLICE_SPEF) \
-	    sdc/zt_slice.func.sdc sdc/zt_slice.shift.sdc $(HANDOFF)/zt_slice/
-	@ls $(HANDOFF)/zt_pipe $(HANDOFF)/zt_slice
+	@commit=$$(git rev-parse --short HEAD); \
+	if [ -n "$$(git status --porcelain)" ]; then commit="$$commit (dirty tree)"; fi; \
+	view() { \
+	    cp $$1 $(HANDOFF)/$$2/$$3 || exit 1; \
+	    printf '%-36s %-7s %-38s %s\n' $$2/$$3 "$$4" "$$5" "$$commit" >> $(HANDOFF_MANIFEST); \
+	}; \
+	{ echo "Hand-off views of zt_pipe and zt_slice"; echo; \
+	  echo "ASAP7 has one set of extraction rules, so the three SPEF files of a level are"; \
+	  echo "one extraction. The slice's SPEF holds the top's own nets, and each pipe"; \
+	  echo "instance takes the pipe's SPEF. An SDC holds one mode at one corner, and its"; \
+	  echo "budgets count from the clock edge at the port plus the clock's mean insertion"; \
+	  echo "delay there, late for -max and early for -min, as given in the file."; \
+	  echo; printf '%-36s %-7s %-38s %s\n' View Corner Stage Commit; } > $(HANDOFF_MANIFEST); \
+	for level in zt_pipe zt_slice; do \
+	    if [ $$level = zt_pipe ]; then \
+	        gds=$(PIPE_GDS); lef=$(PIPE_LEF); libs=$(PIPE_VIEWS); netlist=$(PIPE_FINAL_NETLIST); \
+	        spef=$(PIPE_SPEF); sdc=$(PIPE_HANDOFF_DIR); \
+	    else \
+	        gds=$(SLICE_GDS); lef=$(SLICE_LEF); libs=$(SLICE_VIEWS); netlist=$(SLICE_FINAL_NETLIST); \
+	        spef=$(SLICE_SPEF); sdc=$(SLICE_HANDOFF_DIR); \
+	    fi; \
+	    view $$gds     $$level $$level.gds  --  "GDS merge, flow/$$level/stream.py"; \
+	    view $$lef     $$level $$level.lef  --  "abstract, flow/$$level/abstract.tcl"; \
+	    view $$netlist $$level $$level.v    --  "final, flow/$$level/final.tcl"; \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        case $$corner in slow) tag=SS;; typical) tag=TT;; fast) tag=FF;; esac; \
+	        view $$libs/$${level}_$$corner.lib $$level $${level}_$$corner.lib $$tag "views, flow/$$level/views.tcl"; \
+	        view $$spef $$level $${level}_$$corner.spef $$tag "final, flow/$$level/final.tcl"; \
+	        for mode in $(HANDOFF_MODES); do \
+	            view $$sdc/$$level.$$mode.$$corner.sdc $$level $$level.$$mode.$$corner.sdc $$tag \
+	                "constraints, flow/handoff_sdc.tcl"; \
+	        done; \
+	    done; \
+	done
+	@cat $(HANDOFF_MANIFEST)
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level, outside CI
