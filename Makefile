@@ -306,10 +306,11 @@ handoff-views: $(PIPE_GDS) $(PIPE_LEF) $(PIPE_LIBS) $(PIPE_FINAL_NETLIST) $(PIPE
 # Both levels are rebuilt to GDS and signed off, and the project's own checks
 # follow. A step that a later one needs stops the run when it fails. Every
 # other step runs whatever came before, and the summary lists each with its
-# time. RECORD=1 renews runs/signoff.csv from these runs.
+# time. RECORD=1 renews runs/signoff.csv from these runs, and RELEASE=1
+# applies the release bars, under which nothing may stay open.
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
-SIGNOFF_RECORD   = $(if $(filter 1,$(RECORD)),--record)
+SIGNOFF_RECORD   = $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_CHECKS  := check-power-sources check-floorplan-pipe check-floorplan-slice \
     check-scan-pipe check-scan-slice check-reset-pipe check-reset-slice \
     check-flat-timing check-cell-figures
