@@ -1934,9 +1934,33 @@ module zt_slice_tb;
     return word;
   endfunction
 
+  localparam int PAIR_EXTREME [12] = '{0, 0, 0, 1, 1, 1, 2, 2, 2, 3, 3, 3};
+  localparam int PAIR_RUNNER  [12] = '{1, 2, 3, 0, 2, 3, 0, 1, 3, 0, 1, 2};
+
+  // Four depths with the extreme and the runner-up in one block of 256
+  // steps, so that only byte 0 of their keys tells them apart. The other two
+  // lie whole blocks away.
+  function automatic logic [127:0] paired_depths(logic [31:0] base, int extreme, int runner, bit highest);
+    logic [127:0] word;
+    logic [7:0]   near;
+    logic [7:0]   far;
+    near = 8'(gen_range(16, 127));
+    far = near + 8'(gen_range(1, 128));
+    for (int i = 0; i < 4; i++) begin
+      if (i == extreme)
+        word[32*i +: 32] = base + (highest ? 32'h0c00 + 32'(far) : 32'(near));
+      else if (i == runner)
+        word[32*i +: 32] = base + (highest ? 32'h0c00 + 32'(near) : 32'(far));
+      else
+        word[32*i +: 32] = base + 32'(gen_range(highest ? 0 : 1, highest ? 2 : 3) * 'h400) + 32'(gen_range(0, 255));
+    end
+    return word;
+  endfunction
+
   // Bound edges with the extreme of a writer on each pixel in turn. Each
   // tile gets one writer per side, and probes on and just inside each edge
-  // whose notice masks the early-test rules fully determine.
+  // whose notice masks the early-test rules fully determine. The last three
+  // tiles of each pipe put the runner-up beside the extreme in byte 0.
   task automatic bound_edges();
     logic [29:0]  tile;
     logic [39:0]  tile_addr;
@@ -1949,10 +1973,12 @@ module zt_slice_tb;
     logic [31:0]  rejects_before;
     logic [31:0]  rejects_after;
     int           must_reject;
+    int           extreme;
+    int           pair;
 
-    // Fresh tiles, one per pixel position in every pipe
+    // Fresh tiles, one per pixel position and three byte 0 pairs in every pipe
     for (int p = 0; p < 4; p++)
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < 7; k++)
         offer_quad(make_quad(tile_in_pipe(p, 90 + k), 0, 4'hf, 7, 1'b0, 0, same_depths(F_0_5)));
     offer_end();
     wait_offers_taken();
@@ -1963,7 +1989,7 @@ module zt_slice_tb;
 
     must_reject = 0;
     for (int p = 0; p < 4; p++) begin
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 7; k++) begin
         tile = tile_in_pipe(p, 90 + k);
         tile_addr = tile_address(tile);
 
@@ -1982,8 +2008,16 @@ module zt_slice_tb;
         end
 
         // Less-equal writer below the data, greater-equal writer above it
-        low_depths = ranked_depths(32'h3ec0_0000, k, 1'b0);
-        high_depths = ranked_depths(32'h3f60_0000, k, 1'b1);
+        if (k < 4) begin
+          extreme = k;
+          low_depths = ranked_depths(32'h3ec0_0000, k, 1'b0);
+          high_depths = ranked_depths(32'h3f60_0000, k, 1'b1);
+        end else begin
+          pair = 3 * p + k - 4;
+          extreme = PAIR_EXTREME[pair];
+          low_depths = paired_depths(32'h3ec0_0000, extreme, PAIR_RUNNER[pair], 1'b0);
+          high_depths = paired_depths(32'h3f60_0000, extreme, PAIR_RUNNER[pair], 1'b1);
+        end
         offer_quad(make_quad(tile, 1, 4'hf, 3, 1'b1, 0, low_depths));
         offer_quad(make_quad(tile, 2, 4'hf, 6, 1'b1, 0, high_depths));
         for (int i = 0; i < 4; i++) begin
@@ -1992,7 +2026,7 @@ module zt_slice_tb;
           if (d32_key(high_depths[32*i +: 32]) > d32_key(bound_max))
             bound_max = high_depths[32*i +: 32];
         end
-        if (bound_min != low_depths[32*k +: 32] || bound_max != high_depths[32*k +: 32])
+        if (bound_min != low_depths[32*extreme +: 32] || bound_max != high_depths[32*extreme +: 32])
           fail($sformatf("bench error: writer extremes of tile %0h do not set its bound", tile));
 
         // Greater with a less-equal export is rejected when z <= minimum,
@@ -2014,6 +2048,65 @@ module zt_slice_tb;
                      rejects_after - rejects_before, must_reject));
   endtask
 
+  // Tiles whose L2 data holds the minimum beside a negative NaN and the
+  // maximum beside a positive NaN, on every ordered pair of pixels. NaN keys
+  // sort below and above every number, so the fill's range must leave them
+  // out to end exactly at 0.375 and 0.875.
+  task automatic fill_ranges();
+    logic [29:0]  tile;
+    logic [39:0]  tile_addr;
+    logic [127:0] low_quad;
+    logic [127:0] high_quad;
+    logic [31:0]  rejects_before;
+    logic [31:0]  rejects_after;
+    logic [31:0]  bound_min;
+    logic [31:0]  bound_max;
+    int           must_reject;
+
+    bound_min = 32'h3ec0_0000;
+    bound_max = 32'h3f60_0000;
+    for (int pair = 0; pair < 12; pair++) begin
+      tile = tile_in_pipe(pair % 4, 120 + pair / 4);
+      tile_addr = tile_address(tile);
+      low_quad = same_depths(32'h3f20_0000);
+      high_quad = same_depths(32'h3f20_0000);
+      low_quad[32*PAIR_EXTREME[pair] +: 32] = bound_min;
+      low_quad[32*PAIR_RUNNER[pair] +: 32] = F_NEG_NAN;
+      high_quad[32*PAIR_EXTREME[pair] +: 32] = bound_max;
+      high_quad[32*PAIR_RUNNER[pair] +: 32] = F_QNAN;
+
+      // Position 5 in beat 2 and position 10 in beat 5, the rest at 0.625
+      l2_start_value[tile_addr] = 32'h3f20_0000;
+      l2_mem[tile_addr + 40'd64] = {high_quad, same_depths(32'h3f20_0000)};
+      l2_mem[tile_addr + 40'd160] = {same_depths(32'h3f20_0000), low_quad};
+      offer_quad(make_quad(tile, 0, 4'hf, 7, 1'b0, 0, same_depths(F_0_5)));
+    end
+    offer_end();
+    wait_offers_taken();
+    wait_drain();
+    wait_l2_idle();
+    wait_cycles(20);
+    axi_read(REG_REJECTS, rejects_before);
+
+    must_reject = 0;
+    for (int pair = 0; pair < 12; pair++) begin
+      tile = tile_in_pipe(pair % 4, 120 + pair / 4);
+      offer_quad(make_quad(tile, 10, 4'hf, 4, 1'b0, 2, same_depths(bound_min), 1'b0, CHECK_REJECT));
+      offer_quad(make_quad(tile, 10, 4'hf, 4, 1'b0, 2, same_depths(d32_step(bound_min, 1)), 1'b0, CHECK_NO_REJECT));
+      offer_quad(make_quad(tile, 5, 4'hf, 1, 1'b0, 1, same_depths(bound_max), 1'b0, CHECK_REJECT));
+      offer_quad(make_quad(tile, 5, 4'hf, 1, 1'b0, 1, same_depths(d32_step(bound_max, -1)), 1'b0, CHECK_NO_REJECT));
+      must_reject += 2;
+    end
+    offer_end();
+    wait_offers_taken();
+    wait_drain();
+    wait_cycles(10);
+    axi_read(REG_REJECTS, rejects_after);
+    if (rejects_after - rejects_before != must_reject)
+      fail($sformatf("REJECTS rose by %0d over the fill range probes, expected %0d",
+                     rejects_after - rejects_before, must_reject));
+  endtask
+
   task automatic run_bounds();
     stim_t        writer [4][WRITERS];
     logic [29:0]  tile;
@@ -2032,6 +2125,8 @@ module zt_slice_tb;
 
     live_partial_pct = 0;
     bound_edges();
+    flush();
+    fill_ranges();
     flush();
 
     // Fresh tiles, filled with data in [0.5, 0.75) and then left alone
