@@ -98,9 +98,9 @@ S4    medium    AXI takes a flush command while the core    AXI ready outputs ar
 4 Changes after layout
 ======================
 
-The layout runs changed the floorplan and the clock balance. Each change was
-worked through the same way as the plan, with the failing case that it
-answers, and is listed below.
+The layout runs changed the floorplan, the clock balance and the
+constraints. Each change was worked through the same way as the plan, with
+the failing case that it answers, and is listed below.
 
 ====  ========  ==========================================  ==========================================  ===================================
 Id    Severity  Failing case                                Fix                                         Covered by
@@ -123,4 +123,28 @@ L5    medium    The ROB macros hang on a leaf buffer 200    The macros get a rep
                 um away through one buffer, so they are     own, from a tree buffer chosen by its       sign-off"; slice sign-off (slack,
                 clocked 90 ps after the registers and       arrival, with delay buffers to the mean     clocks)
                 their paths lose or borrow that time.       (section 9).
+L6    high      The balance after routing aims at the       Both levels extract in OpenROAD from the    Run "Closure of both levels";
+                router's extraction, which puts the top's   routed DEF, as sign-off does, and the       own flat timing check
+                registers 16 ps earlier than sign-off;      pipes' pin buffers are sized to the least
+                flat hold at FF misses by 11.08 ps and      offset over both corners (section 9).
+                port skew reaches 60.06 ps.
+L7    medium    Hold buffers on the net from an input port  Input port nets are kept from repair, so    Run "Closure of both levels";
+                to its buffer delay every branch:           hold delay goes on the branches that need   slice sign-off (setup)
+                ``l2_rsp_valid`` carries them in front of   it (section 9).
+                the fill credit counters, the slice's
+                worst setup path (+10.4 ps).
+L8    medium    Flat timing counts the inputs' budgets      After routing the inputs' hold is repaired  Own flat timing check
+                from the mean of every register, which      against the earlier of the two means
+                the pipes put up to 9 ps before the top's   (section 9).
+                at FF, so an input that passes the slice's
+                check misses the flat one.
+L9    medium    ``ctl_clk`` is held to ``clk`` on           The repair stage after routing delays       Run "Closure of both levels"
+                placement estimates, and extraction adds    ``ctl_clk`` again on extracted wires
+                19 to 22 ps more to the long ``clk`` tree.  (section 9).
+L10   low       The chip's reset distribution to 24         ``rst_n`` takes the core interfaces' 500    Slice sign-off (sdc, slack)
+                slices cannot meet the 100 ps outside       ps (interface specification, section 1).
+                budget of ``rst_n``.
+L11   low       The outline is derived from the netlist's   Both outlines are fixed values in the       ``die_area_um2`` goals of both
+                cell area, so a netlist change after the    floorplan scripts (section 8).              sign-off runs
+                freeze moves it.
 ====  ========  ==========================================  ==========================================  ===================================
