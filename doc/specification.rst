@@ -97,7 +97,9 @@ response that arrives with nothing outstanding is dropped and counted.
 In the ``func`` mode ``scan_en`` is 0. In the ``shift`` mode ``scan_en`` is 1,
 every flip-flop is a scan flip-flop on one of the chains, clock gates are open
 through their test enable, and the SRAM chip and write enables are forced to 0
-in their wrappers so that shifting never writes a macro.
+in their wrappers so that shifting never writes a macro. The state of the
+slice is undefined after ``scan_en`` has been 1, until a core reset and a
+control reset have both been applied.
 
 3 Data flow and pipeline
 ========================

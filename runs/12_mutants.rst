@@ -207,26 +207,28 @@ all modules, the pipe now loses only mutant 17:
    4,all,caught,"test=bounds,seed=5","rtl/zt_key_range4.sv:47: '!use_key[j]' stuck at 0, in the logic of u_fill.u_range.is_max"
    figures: bench_quads_per_cycle=2 bench_reorder_share=0.1408 bench_early_reject_share=0.1531 bench_notice_latency_cycles=6
 
-The counts and the bench figures of both runs are compared below.
+The counts and the bench figures of the runs are compared below. The
+survivor review of section 3 added no test, and its runs used the testbench
+of the second column, which commit 457f242 holds.
 
-============================  ===================  ===================
-Figure                        Commit ea5dabf       ea5dabf with the
+============================  ===================  ===================  ===================
+Figure                        Commit ea5dabf       ea5dabf with the     Survivor review
                                                    new tests
-============================  ===================  ===================
-Pipe, all mutants             26 of 30 (86.7%)     29 of 30 (96.7%)
-Pipe, control mutants         17 of 20 (85%)       17 of 20 (85%)
-Slice, all mutants            26 of 30 (86.7%)     26 of 30 (86.7%)
-Slice, control mutants        20 of 20 (100%)      20 of 20 (100%)
-Pipe survivors equivalent     1 of 4, 3 of 3       1 of 1, 3 of 3
+============================  ===================  ===================  ===================
+Pipe, all mutants             26 of 30 (86.7%)     29 of 30 (96.7%)     29 of 30 (96.7%)
+Pipe, control mutants         17 of 20 (85%)       17 of 20 (85%)       17 of 20 (85%)
+Slice, all mutants            26 of 30 (86.7%)     26 of 30 (86.7%)     26 of 30 (86.7%)
+Slice, control mutants        20 of 20 (100%)      20 of 20 (100%)      20 of 20 (100%)
+Pipe survivors equivalent     1 of 4, 3 of 3       1 of 1, 3 of 3       1 of 1, 3 of 3
 (all, control)
-Slice survivors equivalent    4 of 4               4 of 4
-Quads per cycle               2.0                  2.0
-Reorder share                 0.1408               0.1408
-Notice latency                6 cycles             6 cycles
-``bounds`` run                2,299 cycles         3,091 cycles
-RTL simulation, pipe          7.05 s               7.56 s
-RTL simulation, slice         7.83 s               7.02 s
-============================  ===================  ===================
+Slice survivors equivalent    4 of 4               4 of 4               4 of 4
+Quads per cycle               2.0                  2.0                  2.0
+Reorder share                 0.1408               0.1408               0.1408
+Notice latency                6 cycles             6 cycles             6 cycles
+``bounds`` run                2,299 cycles         3,091 cycles         3,091 cycles
+RTL simulation, pipe          7.05 s               7.56 s               not measured
+RTL simulation, slice         7.83 s               7.02 s               not measured
+============================  ===================  ===================  ===================
 
 The simulation times are the sums of the 12 runs, which vary with the load
 of the machine more than with the 792 added cycles.
@@ -237,3 +239,21 @@ design,bench`` passed at both levels with the figures above, and coverage
 reached 100% of lines and 97.4% of branches (336 of 345) at the pipe and
 100% of lines and 98.0% of branches (725 of 740) at the slice. The gate-level
 simulation was not run with the new tests.
+
+In the survivor review both levels were run with ``--only
+design,bench,mutants -j 4`` and with ``--only design,bench,coverage -j 4``.
+Every group passed, and the survivors were the same mutants as before:
+
+.. code-block:: text
+
+   zt_pipe   all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+   zt_pipe   control  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+   zt_slice  all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   zt_slice  control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   zt_pipe   branches 97.391 % (at least 90), 336 of 345 covered
+   zt_slice  branches 97.973 % (at least 90), 725 of 740 covered
+   figures: bench_quads_per_cycle=2 bench_reorder_share=0.1408 bench_early_reject_share=0.1531 bench_notice_latency_cycles=6
+
+The equivalence of the pipe's four survivors rests on the arguments of
+section 3 and was not proved. The testbench copy of section 3.2 ran only
+``order_storm`` with seed 3 and four pulse starts.
