@@ -306,8 +306,9 @@ handoff-views: $(PIPE_GDS) $(PIPE_LEF) $(PIPE_LIBS) $(PIPE_FINAL_NETLIST) $(PIPE
 # Both levels are rebuilt to GDS and signed off, and the project's own checks
 # follow. A step that a later one needs stops the run when it fails. Every
 # other step runs whatever came before, and the summary lists each with its
-# time. RECORD=1 renews runs/signoff.csv from these runs, and RELEASE=1
-# applies the release bars, under which nothing may stay open.
+# time. RECORD=1 renews runs/signoff.csv from these runs. RELEASE=1 applies
+# the release bars, under which nothing may stay open and the figures are
+# compared with that record, so a release run follows a recorded one.
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 SIGNOFF_RECORD   = $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
@@ -317,6 +318,7 @@ SIGNOFF_CHECKS  := check-power-sources check-floorplan-pipe check-floorplan-slic
 
 .PHONY: signoff check-power-sources
 signoff:
+	$(if $(filter 11,$(RECORD)$(RELEASE)),$(error RECORD=1 and RELEASE=1 need runs of their own))
 	@mkdir -p $(BUILD)/signoff
 	@: > $(SIGNOFF_SUMMARY); status=0; \
 	step() { \
