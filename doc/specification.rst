@@ -442,6 +442,39 @@ and the high macro (pixels 2 and 3) of one bank. A tile's 16 quads spread over
 all banks, and one fill or write-back beat (two quads, positions 2k and 2k+1)
 touches two banks.
 
+The old banking read a quad word from one ``fakeram_256x128`` and the new
+one reads it from the low and high macros of one bank, with the bank
+multiplexer in the same cycle. In both the read data is registered one cycle
+after the read, and the exact test runs in the next cycle, so the SRAM read
+latency is one cycle in both and the pipeline of section 3 is unchanged.
+
+The table below gives the measured latency and throughput of the new banking
+against the old design, whose notice latency the requirements give (at most 8
+core cycles, unchanged) and whose throughput is two quads per clock. The old
+banking is not built. The figures come from the sign-off runs of the run
+"Closure of both levels" at commit fffa706, whose testbench runs
+(``test=latency`` and ``test=workload``) also run on the synthesized and the
+routed netlist of each level, from four starting states each.
+
+============================  ============  ===========================================
+Figure                        Old design    New banking, measured
+============================  ============  ===========================================
+Notice latency, uncontended   at most 8     6 cycles (RTL, and both netlists of each
+                                            level)
+Sustained throughput          2 quads per   2.0 quads per clock (RTL, and both netlists
+                              clock         of each level)
+Reorder share of that load    one in eight  0.1408 (RTL, and both netlists of each
+                                            level)
+SRAM read latency             1 cycle       1 cycle
+Bank read path, setup at SS   --            +424.9 ps, macro read data through the bank
+                                            multiplexer into the read register of the
+                                            final test
+============================  ============  ===========================================
+
+The bank read path was timed in a session of the project's on the pipe
+sign-off run's own database and parasitics, with the macro's typical-only
+view under the 10% derate, so that figure is an estimate.
+
 6.1 Sizing
 ----------
 

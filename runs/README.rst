@@ -74,8 +74,15 @@ No.  Record                   Commit   Stage reached     WNS (ps)   TNS (ps)    
 24   ROB macro clock branch   533b3f0  slice GDS; own    +9.5       0            +10.8     --        0      die 799.31 x 160.38
      and sign-off                      flat timing only                                                     um
                                        (pass)
+25   Cell classes and         work     slice GDS         +14.9      0            +5.5      2,579     0      die 799.31 x 160.38
+     congestion of the slice  tree                                                                          um, 55,800 cells
+26   Closure of both levels   fffa706  pipe sign-off     +26.5      0            +6.4      0         0      die 172.96 x 80.19
+                                       (PASS)                                                               um, 63.4% used
+27   Closure of both levels   fffa706  slice sign-off    +47.0      0            +10.5     1,996     0      die 799.31 x 160.38
+                                       (PASS); every                                                        um, 52,521 cells
+                                       own check passed
 ===  =======================  =======  ================  =========  ===========  ========  ========  =====  ====================
 
 The slice's overflow counts the tracks by which global routing exceeds the
-capacity left after its layer adjustment. No gcell edge of runs 14 to 23 was
+capacity left after its layer adjustment. No gcell edge of runs 14 to 27 was
 short of physical tracks, and the detailed router left no marker.
