@@ -81,8 +81,20 @@ No.  Record                   Commit   Stage reached     WNS (ps)   TNS (ps)    
 27   Closure of both levels   fffa706  slice sign-off    +47.0      0            +10.5     1,996     0      die 799.31 x 160.38
                                        (PASS); every                                                        um, 52,521 cells
                                        own check passed
+28   Congestion trials in     db3f300  slice detailed    +19.1      --           +10.2     1,106     0      die 799.31 x 160.38
+     the north strip (A)      and a    route (trial                                                         um
+                              trial    A)
+29   Congestion trials in     db3f300  slice global      +23.9      --           +10.1     1,811     --     die 799.31 x 160.38
+     the north strip (B)      and a    route (trial                                                         um
+                              trial    B)
+30   Congestion trials in     db3f300  slice global      +49.4      --           +8.0      2,402     --     die 799.31 x 160.38
+     the north strip (C)      and a    route (trial                                                         um
+                              trial    C)
+31   Congestion trials in     db3f300  slice global      +5.8       --           +10.4     1,346     --     die 799.31 x 160.38
+     the north strip (D)      and a    route (trial                                                         um
+                              trial    D)
 ===  =======================  =======  ================  =========  ===========  ========  ========  =====  ====================
 
 The slice's overflow counts the tracks by which global routing exceeds the
-capacity left after its layer adjustment. No gcell edge of runs 14 to 27 was
-short of physical tracks, and the detailed router left no marker.
+capacity left after its layer adjustment. No gcell edge of runs 14 to 31 was
+short of physical tracks, and the detailed router left no marker where it ran.
