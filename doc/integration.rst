@@ -28,9 +28,11 @@ SDC                    one file a mode (``func``, ``shift``) and corner, with ev
 =====================  ==============================================================
 
 ``MANIFEST.txt`` in that folder names the stage that wrote each view and the
-commit. Each figure below names the run that it comes from. The flow
-figures are read from the flow's reports of the run "Closure of both levels"
-at commit fffa706.
+commit. The views of release 1.0 come from the release run at commit db3f300
+(run "Release 1.0"), which signed off both levels under the release bars.
+Each figure below names the run that it comes from. The flow figures are
+read from the flow's reports of the run "Closure of both levels" at commit
+fffa706, whose GDS the release run rebuilt byte for byte.
 
 2 Outline, pins and layers
 ==========================
@@ -459,11 +461,6 @@ The SRAM currents of the IR analysis are set values, not measured ones
 
 The items below are not covered by a passing sign-off.
 
-- The release run with the sign-off command's release bars, which follows
-  the recorded run "Closure of both levels" (commit fffa706). That run
-  passed both levels and every own check, flat timing across both levels
-  included (port registers at most 23.43 ps from their boundary mean,
-  hold +6.41 ps at FF).
 - The slice's LEF and Liberty views and the hand-off SDC files. Sign-off
   does not compare a Liberty view with its layout, and flat timing across
   the pipe boundary is an own check only.

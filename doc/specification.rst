@@ -475,6 +475,11 @@ The bank read path was timed in a session of the project's on the pipe
 sign-off run's own database and parasitics, with the macro's typical-only
 view under the 10% derate, so that figure is an estimate.
 
+The release run at commit db3f300 (run "Release 1.0") measured the same
+latency, throughput and reorder share on the RTL and on both netlists of
+each level, and both levels signed off in it with those figures, so the
+notice latency and the throughput of the old design are kept.
+
 6.1 Sizing
 ----------
 
@@ -496,7 +501,8 @@ buffers of timing repair. The top's own logic synthesizes to 27,527 cells
 (8,264 registers) against the estimate of 14,000 instances, because the ROB
 entry state, the hub's queues and the L2 beat buffers are all flip-flops, and
 it places at 57,515 cells with the bus repeaters and the clock and hold
-buffers (run "Sign-off of both levels"). The planned size of the top is
+buffers (run "Sign-off of both levels"). In the release run it synthesizes
+to 27,466 cells and places at 52,521 (run "Release 1.0"). The planned size of the top is
 corrected to about 28,000 synthesized instances.
 
 The ROB header macro holds the quad id (20 bits), position (4), tile slot (5,

@@ -93,8 +93,15 @@ No.  Record                   Commit   Stage reached     WNS (ps)   TNS (ps)    
 31   Congestion trials in     db3f300  slice global      +5.8       --           +10.4     1,346     --     die 799.31 x 160.38
      the north strip (D)      and a    route (trial                                                         um
                               trial    D)
+32   Release 1.0              db3f300  pipe sign-off     +26.5      0            +6.4      0         0      die 172.96 x 80.19
+                                       (PASS, release                                                       um, 63.4% used
+                                       bars)
+33   Release 1.0              db3f300  slice sign-off    +47.0      0            +10.5     1,996     0      die 799.31 x 160.38
+                                       (PASS, release                                                       um, 52,521 cells
+                                       bars); every own
+                                       check passed
 ===  =======================  =======  ================  =========  ===========  ========  ========  =====  ====================
 
 The slice's overflow counts the tracks by which global routing exceeds the
-capacity left after its layer adjustment. No gcell edge of runs 14 to 31 was
+capacity left after its layer adjustment. No gcell edge of runs 14 to 33 was
 short of physical tracks, and the detailed router left no marker where it ran.
