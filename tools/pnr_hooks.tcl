@@ -13,3 +13,11 @@ proc keep_layers {nets layers} {
 proc release_layers {nets} {
     set_net_routing -reset $nets
 }
+
+# hold_repair_options gives the options that keep hold repair to the ends
+# that miss its margin. Without them the router's hold repair also pads ends
+# that meet the margin narrowly: on the slice that added 2,251 hold buffers
+# at global route for one end that missed.
+proc hold_repair_options {} {
+    return {-hold_missed_only}
+}
