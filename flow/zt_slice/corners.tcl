@@ -92,7 +92,7 @@ proc extract_from_def {def spef log} {
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
-# repair_hold MARGIN repairs hold with the kit's two slowest hold buffers
+# repair_hold MARGIN ?SETUP_MARGIN? repairs hold with the kit's two slowest hold buffers
 # freed. One HB4xp67 delays about 40 ps at the fast corner, against 17 ps for
 # a BUFx2 of the same area, so a path short of 35 ps takes one cell instead of
 # three. With HB1xp67 freed too, repair chained three of those (15 ps each)
@@ -102,7 +102,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 # The input ports' buffers are kept as they are meanwhile: repair once sized
 # the buffer of ntc_ready into an HB3xp67, 98 ps at SS, in front of the
 # slice's most critical setup path.
-proc repair_hold {margin} {
+#
+# Only ends under the margin are repaired, and no hold buffer may take a
+# path's setup slack under SETUP_MARGIN. Padding ends that met the margin
+# added 2,251 hold buffers at global route for one end that missed it, and
+# hold buffers on the ntc_ready branch took setup from +28.7 to +11.3 ps.
+source $::env(PNR_HOOKS)
+
+proc repair_hold {margin {setup_margin 0}} {
     set hold_cells [get_lib_cells {*/HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
     set port_buffers {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -112,7 +119,7 @@ proc repair_hold {margin} {
         }
     }
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin {*}[hold_repair_options]
     set_dont_use $hold_cells
     foreach inst $port_buffers {
         $inst setDoNotTouch 0

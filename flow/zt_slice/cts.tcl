@@ -385,7 +385,7 @@ report_tns                                       >> $reports/cts_before_repair.r
 set setup_margin 10
 set hold_margin  10
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold $hold_margin $setup_margin
 
 join_regions
 detailed_placement

@@ -48,10 +48,11 @@ foreach index {0 1 2 3} {
     }
 }
 
-# Setup and hold each keep 8 ps in hand, which covers the difference between
-# this extraction and sign-off's and the few ps that flat timing of the pipes
-# adds to hold.
-set setup_margin 8
+# Hold keeps 8 ps in hand, which covers the difference between this
+# extraction and sign-off's and the few ps that flat timing of the pipes adds
+# to hold. Setup keeps 30 ps, the release's 25 ps and that difference, and
+# hold repair takes no path under it.
+set setup_margin 30
 set hold_margin  8
 set setup_wns [sta::worst_slack -max -corner slow]
 set hold_wns  [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
@@ -336,7 +337,7 @@ puts "eco: [llength $recovered] of [dict size $groups] hold buffers taken out in
 # Timing repair
 # ----------------------------------------------------------------------------
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold $hold_margin $setup_margin
 join_regions
 detailed_placement
 check_placement -verbose

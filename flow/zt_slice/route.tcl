@@ -115,7 +115,7 @@ foreach round {1 2} {
 
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin
-    repair_hold $hold_margin
+    repair_hold $hold_margin $setup_margin
     join_regions
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/route_congestion_repair_$round.rpt
