@@ -842,6 +842,13 @@ the capture register's clock is derated late by 5% (31 ps over a tree of
 310 ps), and the 8 ps uncertainty, the flop's 7 ps hold time and the 10 ps
 margin of repair come on top, less the port buffer's 20 ps.
 
+Repair pads no end that already meets its hold margin, and no hold buffer
+takes a path's setup slack under the stage's setup margin (10 ps at the tree,
+20 ps at global route, 30 ps after routing). With padding, repair at global
+route added 2,251 hold buffers for a single end under the margin, and a hold
+buffer on the ``ntc_ready`` branch cost that path 17 ps of setup (run "Hold
+repair and routing of 1.1").
+
 The routed layouts are extracted by OpenROAD from their DEF, as sign-off
 extracts them, with the platform's via resistance. The router's own
 extractor gave the slice's clock trunks up to 13% less capacitance, which

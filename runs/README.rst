@@ -123,11 +123,19 @@ No.  Record                   Commit   Stage reached     WNS (ps)   TNS (ps)    
      1.1                                                                                                    um, 48,007 cells
 42   Floorplan of release     9f61bff  slice GDS         +11.33     0            +5.56     162       0      die 779.81 x 154.17
      1.1                                                                                                    um, 48,163 cells
+43   Hold repair and routing  9f61bff  slice GDS (run    +25.30     0            +8.32     162       0      die 779.81 x 154.17
+     of 1.1                   and a    X)                                                                   um, 46,770 cells
+                              trial
+44   Hold repair and routing  88cbb4e  slice GDS (run    +40.51     0            +8.28     120       0      die 779.81 x 154.17
+     of 1.1                            Y)                                                                   um, 44,653 cells
+45   Hold repair and routing  88cbb4e  slice detailed    +38.4      0            -6.8      1,259     0      die 779.81 x 154.17
+     of 1.1                   and a    route (run C),                                                       um
+                              trial    before repair
 ===  =======================  =======  ================  =========  ===========  ========  ========  =====  ====================
 
 The slice's overflow counts the tracks by which global routing exceeds the
-capacity left after its layer adjustment. No gcell edge of runs 14 to 42 was
+capacity left after its layer adjustment. No gcell edge of runs 14 to 45 was
 short of physical tracks. The detailed router left no marker where it ran,
 but in runs 37 and 38, whose markers stood at the ``cb_`` pins (run
-"Floorplan of release 1.1", section 5). Runs 34 to 42 give the flow's own
+"Floorplan of release 1.1", section 5). Runs 34 to 45 give the flow's own
 figures on global routes or extracted wires, not sign-off's.
