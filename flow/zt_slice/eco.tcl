@@ -58,7 +58,35 @@ set setup_wns [sta::worst_slack -max -corner slow]
 set hold_wns  [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
 puts [format "eco: extracted setup %.1f ps, hold %.1f ps" $setup_wns $hold_wns]
 
-if {$setup_wns >= $setup_margin && $hold_wns >= $hold_margin && $unbalanced_pipes == 0} {
+# The nets between planned bus repeaters are kept from repair, so no stage
+# mends their slew. A segment whose loads see more than 300 ps at the slow
+# corner is repaired below: the layout of commit 88cbb4e had three segments
+# of fill_data 5 to 27 ps over the 320 ps limit.
+set slew_target 300.0
+proc slow_bus_segments {} {
+    set slow {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match bus_segment* [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+            if {[string is double -strict $slew]} {
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+        if {$worst > $::slew_target} {
+            lappend slow [list $net $worst]
+        }
+    }
+    return $slow
+}
+set slow_segments [slow_bus_segments]
+puts "eco: [llength $slow_segments] bus segments over $slew_target ps of slew"
+
+if {$setup_wns >= $setup_margin && $hold_wns >= $hold_margin && $unbalanced_pipes == 0 && ![llength $slow_segments]} {
     puts "eco: nothing to repair"
     file copy -force $reports/route_drc.rpt $reports/eco_drc.rpt
     write_db $::env(STAGE_OUT)
@@ -336,8 +364,57 @@ puts "eco: [llength $recovered] of [dict size $groups] hold buffers taken out in
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+# The first repeater of each bus stands at the bus's driver and feeds both
+# sides, so its segment is the longest: in commit 88cbb4e the slowest
+# carried 374 um of wire to repeaters 130 um west and east and two pipe pins,
+# from a BUFx24. A slow segment with loads on both sides gets a BUFx12f
+# beside its driver for each side. One with loads on one side gets a BUFx12f
+# halfway to its farthest load. Repair for slew over the whole die instead put
+# 530 buffers on 500 nets.
+proc split_loads {net loads x y vt} {
+    set pins [lmap iterm $loads {sta::db_to_sta_pin $iterm}]
+    set repeater [sta::sta_to_db_inst [insert_buffer -load_pins $pins -buffer_cell BUFx12f_ASAP7_75t_$vt \
+        -location [list $x $y] -buffer_name bus_repeater -net_name bus_segment]]
+    [[$repeater findITerm Y] getNet] setDoNotTouch 1
+    return [$repeater getName]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $slow_segments {
+    lassign $entry net slew
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set driver_x [expr {double($driver_x) / $dbu}]
+    set driver_y [expr {double($driver_y) / $dbu}]
+    regexp {_([RLS]+)$} [[[$driver getInst] getMaster] getName] all vt
+    set sides [dict create -1 {} 1 {}]
+    set reach [dict create -1 0.0 1 0.0]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        set offset [expr {double($x) / $dbu - $driver_x}]
+        set side [expr {$offset < 0 ? -1 : 1}]
+        dict lappend sides $side $iterm
+        dict set reach $side [expr {max([dict get $reach $side], abs($offset))}]
+    }
+    $net setDoNotTouch 0
+    set added {}
+    if {[llength [dict get $sides -1]] && [llength [dict get $sides 1]]} {
+        foreach side {-1 1} {
+            lappend added [split_loads $net [dict get $sides $side] [expr {$driver_x + 2.0 * $side}] $driver_y $vt]
+        }
+    } else {
+        set side [expr {[llength [dict get $sides -1]] ? -1 : 1}]
+        set x [expr {$driver_x + $side * [dict get $reach $side] / 2}]
+        lappend added [split_loads $net [dict get $sides $side] $x $driver_y $vt]
+    }
+    $net setDoNotTouch 1
+    puts [format "eco: %s, %.1f ps of slew, split by %s" [$net getName] $slew [join $added ", "]]
+}
+
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin $setup_margin
+
 join_regions
 detailed_placement
 check_placement -verbose
