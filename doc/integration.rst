@@ -470,3 +470,79 @@ The items below are not covered by a passing sign-off.
   and the ASAP7 kit gives no current limits.
 - The flow figures and the timing read on the routed layout in sections 4,
   5 and 8, which come from the flow's own timer and not from sign-off.
+
+12 Changes in release 1.1
+=========================
+
+Release 1.1 redesigns the top's floorplan (specification, section 8). The
+function, the ports, the port budgets, the pipe partition and its views stay
+as in release 1.0. What the chip sees differently is listed below, from the
+layout of commit a48501c (flow figures, 4 threads). Until release 1.1 is
+made, release 1.0 and the sections above stay the product.
+
+12.1 Outline
+------------
+
+The outline shrinks from 799.31 x 160.38 um (128,193 um2) to 779.81 x
+154.17 um (120,224 um2, 5.06:1). The pipes keep their row, their 11.93 um
+channels and their bottom edge at y = 29.95 um. The table compares the parts.
+
+=====================  ===================  ===================
+Item                   Release 1.0 (um)     Release 1.1 (um)
+=====================  ===================  ===================
+Slice                  799.31 x 160.38      779.81 x 154.17
+North strip            50.24                44.03
+South strip            29.95                29.95
+East end               71.66 (hub column)   52.16 (reorder
+                                            buffer column and
+                                            its macros)
+=====================  ===================  ===================
+
+12.2 Pins
+---------
+
+Every pin keeps its edge, layer and shape. The groups move along their
+edges as below, in the routed DEF of the layout of commit a48501c.
+
+=========  ===================================================  ======================
+Edge       Pins                                                 Span (um)
+=========  ===================================================  ======================
+North      ``clk``                                              x = 388.04
+North      ``qin_``                                             x = 370.19 to 407.34
+North      ``ntc_``                                             x = 729.71 to 731.34
+North      ``xdr_``                                             x = 746.51 to 761.29
+South      ``l2_``                                              x = 283.02 to 400.24
+South      ``scan_en``, top chains (``scan_in``, ``scan_out``   x = 721.74 to 727.40
+           bits 19 to 16)
+South      pipe chains (bits 15 to 0), under the pipes' own     x = 82.86 to 638.99
+           scan pins
+East       ``cb_``, ``rst_n``                                   y = 137.20 to 142.09
+West       ``axi_``, ``ctl_clk``, ``ctl_rst_n``                 y = 0.78 to 25.36
+=========  ===================================================  ======================
+
+12.3 Bumps
+----------
+
+The bumps keep their size, pitch and checkerboard, and the three rows stand
+50 um apart about the new outline's middle, at y = 27.09, 77.09 and 127.09
+um. Each row holds 15 VDD and 15 VSS bumps, 50 um apart: VDD from x = 31.25
+to 731.25 um in the outer rows and from 56.25 to 756.25 um in the middle
+row, VSS the other way round. The column at x = 781.25 um of release 1.0
+falls outside the new outline. The feed points are 180 for VDD and 360 for
+VSS (``signoff/zt_slice.power.toml``).
+
+12.4 Insertion delay
+--------------------
+
+The mean insertion delays to the top's registers on the flow's extracted
+wires are listed below.
+
+=============  ============  ============  ============  ============
+Clock          1.0, SS       1.0, FF       1.1, SS       1.1, FF
+=============  ============  ============  ============  ============
+``clk``        522.1 ps      321.9 ps      500.0 ps      311.5 ps
+``ctl_clk``    523.8 ps      301.7 ps      502.0 ps      287.0 ps
+=============  ============  ============  ============  ============
+
+The three conditions of section 4.3 hold unchanged. A chip tree balanced
+against release 1.1's Liberty views takes the new insertion from them.

@@ -131,12 +131,42 @@ and E ran global routing alone on run Y's database. None reached 0, so the
 overflow of 120 tracks stands in ``signoff/pending`` with the layout of
 commit 88cbb4e, whose detailed routing leaves no marker.
 
-5 Not run
+5 Slew on the bus segments
+==========================
+
+A partial sign-off run on run Y's layout (``signoff run --only
+slack,electrical,clocks,power,ir``, stopped before its clock check) passed
+every setup and hold item and failed the electrical check:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+     fail slew/func/SS: 3 pins over; worst bus_repeater59299/A 0.3474 ns (at most 0.32),
+          u_pipe1/fill_data[69] 0.337 ns (at most 0.3198)
+
+The flow's own report of the layout of commit 9f61bff had shown the same
+pins at up to 416 ps, and no stage acted on them, because the nets between
+planned repeaters are kept from repair. The slowest segment was the first of
+a ``fill_data`` bit: its repeater stands at the L2 arbiter's driver and feeds
+both sides, 374 um of wire to the repeaters 130 um west and east and to two
+pipe pins, from a BUFx24.
+
+Commit a48501c has the repair after routing give each bus segment whose
+loads see more than 300 ps a BUFx12f for each side beside its driver, or one
+halfway to its farthest load when all its loads lie on one side. A first try
+released those segments and ran the router's slew repair with 7% in hand
+over the whole die: it added 530 buffers on 500 nets and resized 700 cells,
+so it was dropped. A second put one buffer at the middle of the loads, which
+for a two-sided segment stands beside the driver, and the worst pin rose to
+354 ps. The third, committed, split five segments with ten buffers. On run Y's
+routed layout it left no slew, capacitance or fanout violator in the flow's
+report, with setup +40.51 ps, hold +8.28 ps and 44,663 placed cells.
+
+6 Not run
 =========
 
 Runs A and B were stopped in their repair on the global routes. Run C was
 routed in detail with no marker (+38.4 ps of setup and -6.8 ps of hold on
 extracted wires before its repair) and stopped in the repair after routing.
-Runs X and Y were not signed off. Power, IR drop, flat timing and the
-testbench on the new netlists come from the recorded sign-off run of commit
-88cbb4e.
+Runs X and Y were not signed off in whole. Power, IR drop, flat timing and
+the testbench on the new netlists come from the recorded sign-off run.
