@@ -86,7 +86,56 @@ proc slow_bus_segments {} {
 set slow_segments [slow_bus_segments]
 puts "eco: [llength $slow_segments] bus segments over $slew_target ps of slew"
 
-if {$setup_wns >= $setup_margin && $hold_wns >= $hold_margin && $unbalanced_pipes == 0 && ![llength $slow_segments]} {
+# Sign-off holds every register clock pin to 60 ps of slew at the typical
+# corner, which is about 74 ps at the slow corner. The tree builder sizes its
+# leaves on placement estimates, and the layout of commit a48501c had 46
+# register clock pins over the limit, under BUFx6f leaves that drive 25 to 37
+# registers in the ROB's dense columns. Clock nets whose sinks see more than
+# 65 ps at the slow corner are repaired below. The nets above the leaves
+# carry slower edges over the strips' long wires, but they clock no register
+# and their slew stays within the cells' tables.
+set clock_slew_target 65.0
+proc worst_sink_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+        if {[string is double -strict $slew]} {
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    return $worst
+}
+
+proc clocks_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [get_property [sta::db_to_sta_pin $iterm] is_register_clock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc slow_clock_nets {} {
+    set slow {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        if {![clocks_registers $net]} continue
+        set worst [worst_sink_slew $net]
+        if {$worst > $::clock_slew_target} {
+            lappend slow [list $net $worst]
+        }
+    }
+    return $slow
+}
+set slow_clock [slow_clock_nets]
+puts "eco: [llength $slow_clock] clock nets over $clock_slew_target ps of slew"
+
+if {$setup_wns >= $setup_margin && $hold_wns >= $hold_margin && $unbalanced_pipes == 0 && ![llength $slow_segments]
+        && ![llength $slow_clock]} {
     puts "eco: nothing to repair"
     file copy -force $reports/route_drc.rpt $reports/eco_drc.rpt
     write_db $::env(STAGE_OUT)
@@ -113,6 +162,66 @@ set before [cell_states]
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
+# Clock nets over the slew target
+# ----------------------------------------------------------------------------
+# A slow clock net's driver takes the smallest buffer that brings its sinks
+# under the target, in the driver's Vt, while its own input net stays under
+# the target or within 2 ps of its slew before. A size keeps the wires, so
+# the extracted parasitics stand for the repair below. Splitting a net whose
+# largest size stayed over was tried: the new nets had no parasitics until
+# routed, and the repair below left a hold path at FF 1.4 ps from its end.
+set clock_sizes {BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+
+proc read_parasitics {} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::spef
+    }
+}
+set removed_nets [dict create]
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc size_clock_driver {net} {
+    set inst   [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_([RLS]+)$} $master all drive vt
+    set feed [input_net $inst]
+    set feed_limit [expr {max($::clock_slew_target, [worst_sink_slew $feed] + 2.0)}]
+    set start [lsearch $::clock_sizes $drive]
+    foreach size [lrange $::clock_sizes [expr {$start + 1}] end] {
+        replace_cell [$inst getName] ${size}_ASAP7_75t_$vt
+        if {[worst_sink_slew $net] <= $::clock_slew_target && [worst_sink_slew $feed] <= $feed_limit} {
+            return $size
+        }
+    }
+    replace_cell [$inst getName] $master
+    return {}
+}
+
+foreach entry $slow_clock {
+    lassign $entry net slew
+    set size [size_clock_driver $net]
+    if {$size ne ""} {
+        puts [format "eco: %s, %.1f ps of slew, driver sized to %s, %.1f ps" \
+            [$net getName] $slew $size [worst_sink_slew $net]]
+        continue
+    }
+    puts [format "eco: %s, %.1f ps of slew, left as it is" [$net getName] $slew]
+}
+if {[llength $slow_clock]} {
+    read_parasitics
+    set register_mean(slow) [mean_insertion clk slow]
+    set register_mean(fast) [mean_insertion clk fast]
+}
+
+# ----------------------------------------------------------------------------
 # Pipes balanced again on extracted wires
 # ----------------------------------------------------------------------------
 # The clock tree stage balances each pipe against the top's registers with
@@ -129,12 +238,6 @@ set pipe_sizes {}
 foreach tag {L R} {
     foreach drive {2 3 4 5 6f 8 10 12f} {
         lappend pipe_sizes BUFx${drive}_ASAP7_75t_$tag
-    }
-}
-
-proc read_parasitics {} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::spef
     }
 }
 
@@ -294,7 +397,6 @@ if {$flat_shift > 0} {
 # 7 ps for the wires that the removal changes. Repair below puts back what
 # the new routes need.
 set hold_delay [dict create HB4xp67 45.0 HB3xp67 36.0 HB2xp67 29.0 HB1xp67 21.0]
-set removed_nets [dict create]
 set groups [dict create]
 foreach inst [$block getInsts] {
     if {[regexp {^hold[0-9]+$} [$inst getName]]} {
@@ -454,6 +556,42 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 # ----------------------------------------------------------------------------
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc $reports/eco_drc.rpt -verbose 1
+
+# A marker that the router leaves is taken up in up to two more rounds, in
+# which the signal nets at each marker lose their wires and are routed again.
+# The layout of commit d662ef2 with its clock leaves resized kept one end of
+# line marker between a clock leaf and a power rail at the north-east corner
+# of u_pipe3.
+proc marker_nets {report} {
+    set names [dict create]
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![regexp {^\s*srcs:} $line]} continue
+        foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+            if {$name ni {VDD VSS}} {
+                dict set names $name 1
+            }
+        }
+    }
+    close $file
+    return [dict keys $names]
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+    set names [marker_nets $reports/eco_drc.rpt]
+    if {![llength $names]} break
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+        -output_drc $reports/eco_drc.rpt -verbose 1
+    puts "eco: round $round, [llength $names] nets at router markers routed again: [join $names {, }]"
+}
 
 set fillers {}
 foreach tag $::env(SLICE_VT) {
