@@ -23,6 +23,295 @@ foreach corner {slow fast} {
 }
 write_figures $reports/eco_before_figures.rpt
 
+proc read_parasitics {} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::spef
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Changed nets routed again
+# ----------------------------------------------------------------------------
+# Every cell's master and place are kept, so that the wires of each net
+# whose cells were resized, moved or added can be taken up afterwards.
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        dict set states [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    }
+    return $states
+}
+
+proc route_changes {before removed congestion} {
+    set block [ord::get_db_block]
+    set changed 0
+    set rerouted [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        lassign [$inst getLocation] x y
+        set state [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set rerouted [$net getName] $net
+        }
+    }
+    foreach name [dict keys $removed] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            dict set rerouted $name $net
+        }
+    }
+    foreach {name net} $rerouted {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: $changed cells changed, [dict size $rerouted] nets to route again"
+    global_route -end_incremental -congestion_report_file $::reports/$congestion
+}
+
+# A marker that the router leaves is taken up in up to two more rounds, in
+# which the signal nets at each marker lose their wires and are routed again.
+# The layout of commit d662ef2 with its clock leaves resized kept one end of
+# line marker between a clock leaf and a power rail at the north-east corner
+# of u_pipe3.
+proc marker_nets {report} {
+    set names [dict create]
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![regexp {^\s*srcs:} $line]} continue
+        foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+            if {$name ni {VDD VSS}} {
+                dict set names $name 1
+            }
+        }
+    }
+    close $file
+    return [dict keys $names]
+}
+
+proc route_in_detail {} {
+    set block [ord::get_db_block]
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+        -output_drc $::reports/eco_drc.rpt -verbose 1
+    for {set round 1} {$round <= 2} {incr round} {
+        set names [marker_nets $::reports/eco_drc.rpt]
+        if {![llength $names]} break
+        global_route -start_incremental
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental -congestion_report_file $::reports/eco_congestion_markers.rpt
+        detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+            -output_drc $::reports/eco_drc.rpt -verbose 1
+        puts "eco: marker round $round, [llength $names] nets routed again: [join $names {, }]"
+    }
+}
+
+proc place_fillers {} {
+    set fillers {}
+    foreach tag $::env(SLICE_VT) {
+        lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+    }
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+}
+
+# ----------------------------------------------------------------------------
+# Clock nets over the slew target
+# ----------------------------------------------------------------------------
+# Sign-off holds every register clock pin to 60 ps of slew at the typical
+# corner. The tree builder sizes its leaves on placement estimates, and the
+# layout of commit a48501c had 46 register clock pins over the limit, under
+# leaves that drive 25 to 37 registers in the reorder buffer's dense
+# columns. Clock nets that clock registers and whose sinks see more than
+# 60 ps at the slow corner are repaired here, before any timing repair, and
+# the nets above the leaves, which clock no register, are left alone. The
+# target at SS is the limit itself, because a leaf whose wire sets the slew
+# keeps most of it at TT: one BUFx16f leaf read 64.0 ps at SS and 59.9 ps at
+# TT.
+#
+# A slow net's driver first takes the smallest larger buffer that brings its
+# sinks under the target, in the driver's Vt, while the driver's own input
+# net stays within 2 ps of its slew before. A net that no size brings under,
+# or that is still over after a size, is split in two along its longer side:
+# the half further from the driver moves to a copy of the driver at that
+# half's centre, on the same input net, so every sink keeps its depth in the
+# tree. The changed nets are then routed, the layout is extracted again, and
+# the nets are judged again, for at most three rounds. In the layout of
+# commit a5edaf5, sized in one round without new wires, the resized leaves'
+# nets were routed again through the congested corner north-east of u_pipe3
+# and their registers saw up to 73.5 ps at SS.
+set clock_slew_target 60.0
+set clock_sizes {BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+
+proc worst_sink_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+        if {[string is double -strict $slew]} {
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    return $worst
+}
+
+proc clocks_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [get_property [sta::db_to_sta_pin $iterm] is_register_clock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc slow_clock_nets {} {
+    set slow {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        if {![clocks_registers $net]} continue
+        set worst [worst_sink_slew $net]
+        if {$worst > $::clock_slew_target} {
+            lappend slow [list $net $worst]
+        }
+    }
+    return $slow
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc size_clock_driver {net} {
+    set inst   [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_([RLS]+)$} $master all drive vt
+    set feed [input_net $inst]
+    set feed_limit [expr {max($::clock_slew_target, [worst_sink_slew $feed] + 2.0)}]
+    set start [lsearch $::clock_sizes $drive]
+    foreach size [lrange $::clock_sizes [expr {$start + 1}] end] {
+        replace_cell [$inst getName] ${size}_ASAP7_75t_$vt
+        if {[worst_sink_slew $net] <= $::clock_slew_target && [worst_sink_slew $feed] <= $feed_limit} {
+            return $size
+        }
+    }
+    replace_cell [$inst getName] $master
+    return {}
+}
+
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc split_clock_net {net} {
+    set block [ord::get_db_block]
+    set inst  [[$net getFirstOutput] getInst]
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis   [expr {$width >= $height ? 1 : 2}]
+    set loads  [lsort -integer -index $axis $loads]
+    set half   [expr {[llength $loads] / 2}]
+    set low    [lrange $loads 0 [expr {$half - 1}]]
+    set high   [lrange $loads $half end]
+    set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set low_gap   [expr {abs([mean_of [lmap load $low {lindex $load $axis}]] - $driver_at)}]
+    set high_gap  [expr {abs([mean_of [lmap load $high {lindex $load $axis}]] - $driver_at)}]
+    set moved [expr {$low_gap > $high_gap ? $low : $high}]
+
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split$::clock_rounds]
+    $copy setOrigin [expr {round([mean_of [lmap load $moved {lindex $load 1}]])}] \
+        [expr {round([mean_of [lmap load $moved {lindex $load 2}]])}]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block [$net getName]_split$::clock_rounds]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [input_net $inst]
+    [$copy findITerm Y] connect $copy_net
+    foreach load $moved {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    return [list [$copy getName] [llength $moved] [llength $loads]]
+}
+
+set clock_rounds 0
+set sized_nets [dict create]
+while {$clock_rounds < 3} {
+    set slow_clock [slow_clock_nets]
+    puts "eco: [llength $slow_clock] clock nets over $clock_slew_target ps of slew"
+    if {![llength $slow_clock]} break
+    incr clock_rounds
+    if {$clock_rounds == 1} {
+        remove_fillers
+    }
+    set before [cell_states]
+    set split_nets [dict create]
+    global_route -start_incremental
+    foreach entry $slow_clock {
+        lassign $entry net slew
+        set name [$net getName]
+        if {![dict exists $sized_nets $name]} {
+            set size [size_clock_driver $net]
+            if {$size ne ""} {
+                dict set sized_nets $name 1
+                puts [format "eco: %s, %.1f ps of slew, driver sized to %s, %.1f ps" $name $slew $size [worst_sink_slew $net]]
+                continue
+            }
+        }
+        if {[llength [lsearch -all -inline [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]] < 2} {
+            puts [format "eco: %s, %.1f ps of slew, one load, left as it is" $name $slew]
+            continue
+        }
+        lassign [split_clock_net $net] copy moved loads
+        dict set split_nets $name 1
+        puts [format "eco: %s, %.1f ps of slew, %d of %d loads moved to %s" $name $slew $moved $loads $copy]
+    }
+    join_regions
+    detailed_placement
+    check_placement -verbose
+    route_changes $before $split_nets eco_clock_congestion.rpt
+    route_in_detail
+
+    set clock_def [file rootname $::env(STAGE_OUT)]_clock.def
+    set spef [file rootname $::env(STAGE_OUT)]_clock.spef
+    write_def $clock_def
+    extract_from_def $clock_def $spef $reports/eco_clock_extract.log
+    read_parasitics
+}
+if {$clock_rounds} {
+    puts "eco: clock nets repaired in $clock_rounds rounds"
+    write_figures $reports/eco_clock_figures.rpt
+}
+
 # Pipes whose registers stand off the top's on extracted wires, see below.
 # A pipe's offset is its mean register arrival, the pin's arrival plus the
 # pipe's own tree, less the top's register mean, at one corner.
@@ -86,58 +375,13 @@ proc slow_bus_segments {} {
 set slow_segments [slow_bus_segments]
 puts "eco: [llength $slow_segments] bus segments over $slew_target ps of slew"
 
-# Sign-off holds every register clock pin to 60 ps of slew at the typical
-# corner, which is about 74 ps at the slow corner. The tree builder sizes its
-# leaves on placement estimates, and the layout of commit a48501c had 46
-# register clock pins over the limit, under BUFx6f leaves that drive 25 to 37
-# registers in the ROB's dense columns. Clock nets whose sinks see more than
-# 65 ps at the slow corner are repaired below. The nets above the leaves
-# carry slower edges over the strips' long wires, but they clock no register
-# and their slew stays within the cells' tables.
-set clock_slew_target 65.0
-proc worst_sink_slew {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
-        if {[string is double -strict $slew]} {
-            set worst [expr {max($worst, $slew)}]
-        }
-    }
-    return $worst
-}
-
-proc clocks_registers {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [get_property [sta::db_to_sta_pin $iterm] is_register_clock]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-proc slow_clock_nets {} {
-    set slow {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-        if {![clocks_registers $net]} continue
-        set worst [worst_sink_slew $net]
-        if {$worst > $::clock_slew_target} {
-            lappend slow [list $net $worst]
-        }
-    }
-    return $slow
-}
-set slow_clock [slow_clock_nets]
-puts "eco: [llength $slow_clock] clock nets over $clock_slew_target ps of slew"
-
-if {$setup_wns >= $setup_margin && $hold_wns >= $hold_margin && $unbalanced_pipes == 0 && ![llength $slow_segments]
-        && ![llength $slow_clock]} {
+if {$setup_wns >= $setup_margin && $hold_wns >= $hold_margin && $unbalanced_pipes == 0 && ![llength $slow_segments]} {
     puts "eco: nothing to repair"
-    file copy -force $reports/route_drc.rpt $reports/eco_drc.rpt
+    if {$clock_rounds == 0} {
+        file copy -force $reports/route_drc.rpt $reports/eco_drc.rpt
+    } else {
+        place_fillers
+    }
     write_db $::env(STAGE_OUT)
     exit
 }
@@ -145,81 +389,10 @@ if {$setup_wns >= $setup_margin && $hold_wns >= $hold_margin && $unbalanced_pipe
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Every cell's master and place are kept, so that the wires of each net
-# whose cells were resized, moved or added can be taken up afterwards.
-proc cell_states {} {
-    set states [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        lassign [$inst getLocation] x y
-        dict set states [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
-    }
-    return $states
-}
-
 remove_fillers
 set before [cell_states]
-global_route -start_incremental
-
-# ----------------------------------------------------------------------------
-# Clock nets over the slew target
-# ----------------------------------------------------------------------------
-# A slow clock net's driver takes the smallest buffer that brings its sinks
-# under the target, in the driver's Vt, while its own input net stays under
-# the target or within 2 ps of its slew before. A size keeps the wires, so
-# the extracted parasitics stand for the repair below. Splitting a net whose
-# largest size stayed over was tried: the new nets had no parasitics until
-# routed, and the repair below left a hold path at FF 1.4 ps from its end.
-set clock_sizes {BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
-
-proc read_parasitics {} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::spef
-    }
-}
 set removed_nets [dict create]
-
-proc input_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
-proc size_clock_driver {net} {
-    set inst   [[$net getFirstOutput] getInst]
-    set master [[$inst getMaster] getName]
-    regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_([RLS]+)$} $master all drive vt
-    set feed [input_net $inst]
-    set feed_limit [expr {max($::clock_slew_target, [worst_sink_slew $feed] + 2.0)}]
-    set start [lsearch $::clock_sizes $drive]
-    foreach size [lrange $::clock_sizes [expr {$start + 1}] end] {
-        replace_cell [$inst getName] ${size}_ASAP7_75t_$vt
-        if {[worst_sink_slew $net] <= $::clock_slew_target && [worst_sink_slew $feed] <= $feed_limit} {
-            return $size
-        }
-    }
-    replace_cell [$inst getName] $master
-    return {}
-}
-
-foreach entry $slow_clock {
-    lassign $entry net slew
-    set size [size_clock_driver $net]
-    if {$size ne ""} {
-        puts [format "eco: %s, %.1f ps of slew, driver sized to %s, %.1f ps" \
-            [$net getName] $slew $size [worst_sink_slew $net]]
-        continue
-    }
-    puts [format "eco: %s, %.1f ps of slew, left as it is" [$net getName] $slew]
-}
-if {[llength $slow_clock]} {
-    read_parasitics
-    set register_mean(slow) [mean_insertion clk slow]
-    set register_mean(fast) [mean_insertion clk fast]
-}
+global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Pipes balanced again on extracted wires
@@ -521,84 +694,11 @@ join_regions
 detailed_placement
 check_placement -verbose
 
-set changed 0
-set rerouted [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set name [$inst getName]
-    lassign [$inst getLocation] x y
-    set state [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set rerouted [$net getName] $net
-    }
-}
-foreach name [dict keys $removed_nets] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        dict set rerouted $name $net
-    }
-}
-foreach {name net} $rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: $changed cells changed, [dict size $rerouted] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+route_changes $before $removed_nets eco_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed route of the changed nets and fill
 # ----------------------------------------------------------------------------
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $reports/eco_drc.rpt -verbose 1
-
-# A marker that the router leaves is taken up in up to two more rounds, in
-# which the signal nets at each marker lose their wires and are routed again.
-# The layout of commit d662ef2 with its clock leaves resized kept one end of
-# line marker between a clock leaf and a power rail at the north-east corner
-# of u_pipe3.
-proc marker_nets {report} {
-    set names [dict create]
-    set file [open $report]
-    foreach line [split [read $file] \n] {
-        if {![regexp {^\s*srcs:} $line]} continue
-        foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-            if {$name ni {VDD VSS}} {
-                dict set names $name 1
-            }
-        }
-    }
-    close $file
-    return [dict keys $names]
-}
-
-for {set round 1} {$round <= 2} {incr round} {
-    set names [marker_nets $reports/eco_drc.rpt]
-    if {![llength $names]} break
-    global_route -start_incremental
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-        -output_drc $reports/eco_drc.rpt -verbose 1
-    puts "eco: round $round, [llength $names] nets at router markers routed again: [join $names {, }]"
-}
-
-set fillers {}
-foreach tag $::env(SLICE_VT) {
-    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
+route_in_detail
+place_fillers
 write_db $::env(STAGE_OUT)
