@@ -824,6 +824,19 @@ registers spread over 41 ps at SS and the top's own register-to-register
 hold paths took 2,820 hold buffers (run "Cell classes and congestion of the
 slice").
 
+The tree builder sizes the leaves on placement estimates. In the reorder
+buffer's column a leaf drives 25 to 28 registers in a box of about 5 x 7 um,
+and there its wire carries more than twice the capacitance of a leaf
+elsewhere and adds 15 to 20 ps to its driver's slew, so the registers' clock
+slew reached 63 ps at TT against the kit's 60 ps (run "Clock slew of 1.1").
+After routing, before any timing repair, each leaf whose registers see more
+than 60 ps at SS is sized up once, and a leaf that stays over is split in
+two: the half of its registers further from the driver moves to a copy of
+the driver on the same input net, so every register keeps its depth in the
+tree. The changed nets are routed and extracted again before they are judged
+again, in up to three rounds. The target at SS is the limit at TT, because
+the wire sets these leaves' slew at every corner alike.
+
 At global route the clock nets are timed on their placement estimates and
 every other net on its global route. The global routes priced the tree 40 to
 80 ps later than it was built and with twice its spread, while extraction of

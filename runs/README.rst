@@ -131,11 +131,19 @@ No.  Record                   Commit   Stage reached     WNS (ps)   TNS (ps)    
 45   Hold repair and routing  88cbb4e  slice detailed    +38.4      0            -6.8      1,259     0      die 779.81 x 154.17
      of 1.1                   and a    route (run C),                                                       um
                               trial    before repair
+46   Clock slew of 1.1        a5edaf5  slice GDS         +42.51     0            +7.54     121       0      die 779.81 x 154.17
+                                       (clock slew                                                          um, 44,669 cells
+                                       failed)
+47   Clock slew of 1.1        a5edaf5  slice GDS         +43.00     0            +8.27     121       0      die 779.81 x 154.17
+                              and a    (trial at 65                                                         um, 44,653 cells
+                              trial    ps)
+48   Clock slew of 1.1        776565b  slice GDS         +32.78     0            +8.10     121       0      die 779.81 x 154.17
+                                                                                                            um, 44,651 cells
 ===  =======================  =======  ================  =========  ===========  ========  ========  =====  ====================
 
 The slice's overflow counts the tracks by which global routing exceeds the
-capacity left after its layer adjustment. No gcell edge of runs 14 to 45 was
+capacity left after its layer adjustment. No gcell edge of runs 14 to 48 was
 short of physical tracks. The detailed router left no marker where it ran,
 but in runs 37 and 38, whose markers stood at the ``cb_`` pins (run
-"Floorplan of release 1.1", section 5). Runs 34 to 45 give the flow's own
+"Floorplan of release 1.1", section 5). Runs 34 to 48 give the flow's own
 figures on global routes or extracted wires, not sign-off's.
