@@ -136,14 +136,22 @@ foreach name {VDD VSS} {
     }
 }
 
+# The columns are centred on the outline, on the M9 strap grid. From x =
+# 6.25 um the last column stood 23.6 um from the east edge, where the reorder
+# buffer's macros and its densest logic are, and that corner dropped 2.61% on
+# VDD in the sign-off of commit 5bd865d. The checkerboard starts with VDD at
+# the ends of the outer rows, because a VDD bump covers one strap of its net
+# and a VSS bump two.
+set columns [expr {int(($die_width - 2 * $pad_half) / 25.0) + 1}]
+set centred [expr {($die_width - 25.0 * ($columns - 1)) / 2}]
+set first_column [expr {$m9_offset + $m9_pitch * round(($centred - $m9_offset) / $m9_pitch)}]
 set sources [dict create VDD {} VSS {}]
-set first_column $m9_offset
 foreach row {-1 0 1} {
     set bump_y [expr {$die_height / 2 + 50.0 * $row}]
     for {set column 0} {$first_column + 25.0 * $column <= $die_width - $pad_half} {incr column} {
         set bump_x [expr {$first_column + 25.0 * $column}]
         if {$bump_x < $pad_half} continue
-        set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+        set net [expr {($column + $row + 1) % 2 == 0 ? "VDD" : "VSS"}]
         foreach x [dict get $m9_centres $net] {
             if {abs($x - $bump_x) > $pad_half - $m9_width / 2} continue
             foreach dy {-6.0 -2.0 2.0 6.0} {
@@ -168,6 +176,7 @@ foreach net {VDD VSS} {
     puts $toml "\]"
 }
 close $toml
-puts "pdn: [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS feed points"
+puts [format "pdn: bump columns from x = %.2f um, %d VDD and %d VSS feed points" $first_column \
+    [llength [dict get $sources VDD]] [llength [dict get $sources VSS]]]
 
 write_db $::env(STAGE_OUT)
