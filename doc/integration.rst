@@ -477,7 +477,7 @@ The items below are not covered by a passing sign-off.
 Release 1.1 redesigns the top's floorplan (specification, section 8). The
 function, the ports, the port budgets, the pipe partition and its views stay
 as in release 1.0. What the chip sees differently is listed below, from the
-layout of commit a48501c (flow figures, 4 threads). Until release 1.1 is
+layout of commit 82a89de (run "Sign-off of 1.1"). Until release 1.1 is
 made, release 1.0 and the sections above stay the product.
 
 12.1 Outline
@@ -502,7 +502,7 @@ East end               71.66 (hub column)   52.16 (reorder
 ---------
 
 Every pin keeps its edge, layer and shape. The groups move along their
-edges as below, in the routed DEF of the layout of commit a48501c.
+edges as below, in the routed DEF of the layout of commit 82a89de.
 
 =========  ===================================================  ======================
 Edge       Pins                                                 Span (um)
@@ -525,11 +525,23 @@ West       ``axi_``, ``ctl_clk``, ``ctl_rst_n``                 y = 0.78 to 25.3
 
 The bumps keep their size, pitch and checkerboard, and the three rows stand
 50 um apart about the new outline's middle, at y = 27.09, 77.09 and 127.09
-um. Each row holds 15 VDD and 15 VSS bumps, 50 um apart: VDD from x = 31.25
-to 731.25 um in the outer rows and from 56.25 to 756.25 um in the middle
-row, VSS the other way round. The column at x = 781.25 um of release 1.0
-falls outside the new outline. The feed points are 180 for VDD and 360 for
-VSS (``signoff/zt_slice.power.toml``).
+um. The columns are centred on the new outline, 18.75 um from its west edge
+and 11.06 um from its east edge, and VDD keeps both ends of the outer rows,
+as in release 1.0. The table gives the bumps of each row.
+
+==========  ========================================  ========================================
+Row (y)     VDD bumps (x)                             VSS bumps (x)
+==========  ========================================  ========================================
+27.09 um    18.75 to 768.75 um every 50 um (16)       43.75 to 743.75 um every 50 um (15)
+77.09 um    43.75 to 743.75 um every 50 um (15)       18.75 to 768.75 um every 50 um (16)
+127.09 um   18.75 to 768.75 um every 50 um (16)       43.75 to 743.75 um every 50 um (15)
+==========  ========================================  ========================================
+
+The feed points are 188 for VDD and 368 for VSS, as in release 1.0
+(``signoff/zt_slice.power.toml``). With the columns started 6.25 um from
+the west edge, as first drawn for release 1.1, the last column stood 23.6 um
+from the east edge with VDD only in its middle row, and the drop by the
+reorder buffer's macros reached 2.61% on VDD (run "Sign-off of 1.1").
 
 12.4 Insertion delay
 --------------------
@@ -540,8 +552,8 @@ wires are listed below.
 =============  ============  ============  ============  ============
 Clock          1.0, SS       1.0, FF       1.1, SS       1.1, FF
 =============  ============  ============  ============  ============
-``clk``        522.1 ps      321.9 ps      500.0 ps      311.5 ps
-``ctl_clk``    523.8 ps      301.7 ps      502.0 ps      287.0 ps
+``clk``        522.1 ps      321.9 ps      502.0 ps      312.8 ps
+``ctl_clk``    523.8 ps      301.7 ps      504.1 ps      289.8 ps
 =============  ============  ============  ============  ============
 
 The three conditions of section 4.3 hold unchanged. A chip tree balanced

@@ -888,7 +888,13 @@ every 12.5 um, so that twice as many M7 straps cross each pipe's M6 pin
 straps as at first.
 Bumps of 16 um stand on a 25 um grid in three rows 50 um apart, VDD and VSS in
 a checkerboard, and each feeds the M9 straps of its net under it at four
-points. The power grid stage writes these points for sign-off. The
+points. The columns are centred on the outline, on the M9 strap grid, and
+VDD stands at both ends of the outer rows, because a VDD bump covers one
+strap of its net and a VSS bump two, and the east end holds the reorder
+buffer's macros. With the columns started at the west edge instead, the last
+stood 23.6 um from the east edge and the drop there reached 2.61% on VDD
+(run "Sign-off of 1.1"). The power grid stage writes these points for
+sign-off. The
 3% static drop is shared out as 1% inside a pipe and 2% in the top. For the IR
 analysis the SRAMs draw 3 mW per ``fakeram7_128x64``, 5 mW per
 ``fakeram_256x64`` and 3 mW per ``fakeram7_256x32``. At most 32% of the cells

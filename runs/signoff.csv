@@ -19,15 +19,15 @@ zt_slice,bench_early_reject_share,0.1531
 zt_slice,bench_notice_latency_cycles,6
 zt_slice,bench_quads_per_cycle,2
 zt_slice,bench_reorder_share,0.1408
-zt_slice,cell_area_um2,8056.47
-zt_slice,core_area_um2,127761
-zt_slice,die_area_um2,128193
+zt_slice,cell_area_um2,7471.07
+zt_slice,core_area_um2,119803
+zt_slice,die_area_um2,120224
 zt_slice,excepted_endpoints,0
 zt_slice,exceptions,2
-zt_slice,hold_slack_ns,0.010492
+zt_slice,hold_slack_ns,0.008196
 zt_slice,period_ns,1
-zt_slice,power_mw,166.757
-zt_slice,setup_slack_ns,0.047008
+zt_slice,power_mw,165.275
+zt_slice,setup_slack_ns,0.032806
 zt_slice,synth_cells,27466
 zt_slice,timed_endpoints,40838
-zt_slice,wire_length_um,1.38568e+06
+zt_slice,wire_length_um,1.44038e+06
