@@ -143,16 +143,16 @@ its tag is zero, no depth is returned for it, and its pass mask is zero.
 Returns arrive in any order. A return is matched by its 12-bit tag. A return
 whose tag is not waiting is dropped and counted in ``RET_DROPS``: a tag that
 was never issued, one that was already returned, and one whose quad has
-committed. A dropped return is still taken (``xdr_ready`` does not fall for
-it). The pass mask of the quad is its early mask ANDed with the live mask and
-with the exact test of each pixel against the exported depth.
+committed. A dropped return is taken like any other. The port takes at most one
+return every two cycles. The pass mask of the quad is its early mask ANDed with
+the live mask and with the exact test of each pixel against the exported depth.
 
 3.3 L2
 ------
 
-A tile is 256 bytes at ``base + 256 * tile``, where ``base`` is the active depth
-base. A fill is one request beat with ``l2_req_write`` = 0 and the tile's
-address, answered by eight beats on ``l2_rsp_`` in address order, pixels
+A tile is 256 bytes at ``base + 256 * tile`` modulo 2^40, where ``base`` is the
+active depth base. A fill is one request beat with ``l2_req_write`` = 0 and the
+tile's address, answered by eight beats on ``l2_rsp_`` in address order, pixels
 packed as in the quad record: beat k holds the quads at positions 2k (bits
 [127:0]) and 2k+1 (bits [255:128]). Fills are answered in request order. A
 write-back is eight beats with ``l2_req_write`` = 1, in order, each with the
@@ -183,9 +183,11 @@ cycle after either reset ends can carry a transfer once its ready is high.
 The registers are on ``ctl_clk`` at the AXI4-Lite port. The address is a byte
 address, and bits [1:0] are ignored. A write to a read-only register or to an
 unlisted address is taken and ignored, with an OKAY response. A read of an
-unlisted address returns zero. Byte strobes apply to the read-write registers.
-Write address and data may come in either order, and each channel holds one
-transaction.
+unlisted address returns zero. Bits that the table does not list read 0 and
+ignore writes. Byte strobes apply to the read-write registers. Write address
+and data may come in either order. A write address and its data are taken
+while the previous write response is due, and a read address only after the
+previous read data has been taken.
 
 ======  ================  ====  ===========  ================================================
 Offset  Name              Type  Reset        Content
@@ -206,6 +208,9 @@ Offset  Name              Type  Reset        Content
 0x034   ``FILLS``         RO    0            tile fills requested
 0x038   ``WRITEBACKS``    RO    0            tile write-backs requested
 ======  ================  ====  ===========  ================================================
+
+STATUS bit 1 is seen only by a read taken at the ``ctl_clk`` edge at which the
+AXI ready outputs fall for a core reset.
 
 The counters are 32 bits, wrap, and are cleared by a core reset or by the
 clear-counters command. They count in the core domain and are read as they
@@ -235,7 +240,9 @@ A flush and quad traffic               ``qin_ready`` is low from the flush comma
                                        write-back.
 A flush command during a flush         The second command is taken and merged with the first.
 An AXI write of ``BASE`` and traffic   The written value is applied by the next flush or core
-                                       reset. Until then tiles use the active base.
+                                       reset. Until then tiles use the active base. A write
+                                       while a flush is busy is applied at the end of that
+                                       flush or of the next.
 A clear-counters command and an        The counter is loaded with the increment of that cycle,
 increment in one cycle                 so no later event is lost.
 A counter read and an increment        The read returns the value before the increment.
@@ -245,5 +252,7 @@ A fill and a test on one bank          The final test has priority. Fill and wri
 A fill of a tile and a write-back of   The pipe's L2 requests keep their order, and the
 the same tile                          write-back is requested first.
 An AXI command during a core reset     Refused: the AXI ready outputs are low.
-Control reset during an AXI write      The transaction ends without a response.
+Control reset during an AXI write      The transaction ends without a response. A write whose
+                                       address and data were both taken may or may not have
+                                       taken effect.
 =====================================  ==========================================================

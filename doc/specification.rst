@@ -180,11 +180,11 @@ rejected quad has a zero mask and a zero tag.
 -------
 
 The reorder buffer takes route decisions in acceptance order, up to two a
-cycle, by reading the order FIFO and the head of each pipe's decision queue.
-It allocates an entry only for a reorder decision. The reorder tag is the
-12-bit allocation sequence number, and its low 8 bits are the entry. Every
-entry older than an undecided quad therefore already has its notice out, so
-the head entry can always commit.
+cycle, by reading the order FIFO and the head of each pipe's decision queue. It
+allocates an entry only for a reorder decision. The reorder tag is the 12-bit
+allocation sequence number, which starts at 0 after a core reset, and its low 8
+bits are the entry. Every entry older than an undecided quad therefore already
+has its notice out, so the head entry can always commit.
 
 Allocations and return updates reach the entry state one cycle after the
 decision, through registers that hold the decoded entry select. The head entry
@@ -392,17 +392,18 @@ increment is made there and undone when the quad is rejected one cycle later.
 5.3 Replacement
 ---------------
 
-A miss takes a free slot if there is one, else a slot that can be a victim.
-Two candidates are prepared in the cycle before, in round-robin order from the
-last victim, and the second is taken when the quad of that cycle hit or
-allocated the first. If no slot can be a victim, the tag stage stalls until a count falls.
-The tags hold tile address bits [29:2]; bits [1:0] follow from the pipe number
-and the hash, and the pipe learns its number from the quads that it receives. A dirty
-victim's write-back, and the new tile's fill behind it, enter the pipe's single
-L2 request stream in the miss cycle. The stream keeps its order to the L2 and
-holds later requests until the write-back beats have been read. A fill of
-a tile therefore always follows the write-back of the same tile, from any slot.
-The L2 keeps request order for each address.
+A miss takes a free slot if there is one, else a slot that can be a victim. Two
+candidates are prepared in the cycle before, in round-robin order from the last
+victim, and the second is taken when the quad of that cycle hit or allocated
+the first. If no slot can be a victim, the tag stage stalls until a count
+falls. The tags hold tile address bits [29:2]; bits [1:0] follow from the pipe
+number and the hash, and the pipe learns its number from the quads that it
+receives. A tile is dirty once a pixel of it has been written since its fill. A
+dirty victim's write-back, and the new tile's fill behind it, enter the pipe's
+single L2 request stream in the miss cycle. The stream keeps its order to the
+L2 and holds later requests until the write-back beats have been read. A fill
+of a tile therefore always follows the write-back of the same tile, from any
+slot. The L2 keeps request order for each address.
 
 5.4 Flush and depth base
 ------------------------
@@ -461,8 +462,9 @@ Figure                        Old design    New banking, measured
 ============================  ============  ===========================================
 Notice latency, uncontended   at most 8     6 cycles (RTL, and both netlists of each
                                             level)
-Sustained throughput          2 quads per   2.0 quads per clock (RTL, and both netlists
-                              clock         of each level)
+Sustained throughput          2 quads per   2.0 quads per clock when each pipe receives
+                              clock         one quad every two cycles (RTL, and both
+                                            netlists of each level)
 Reorder share of that load    one in eight  0.1408 (RTL, and both netlists of each
                                             level)
 SRAM read latency             1 cycle       1 cycle
@@ -561,7 +563,8 @@ Port                Bits  Dir    Function
 ``l2q_grant``       1     in     request taken by the hub
 ``wb_valid``        1     out    write-back beat
 ``wb_data``         256   out    write-back bus, zero when not valid
-``wb_credit``       1     in     one hub write-back beat entry freed
+``wb_credit``       1     in     one write-back beat credit for the granted
+                                 write-back
 ``fill_valid``      1     in     fill beat for this pipe
 ``fill_data``       256   in     fill broadcast bus
 ``fill_credit``     1     out    one pipe fill buffer entry freed
@@ -584,12 +587,15 @@ commit bus, 144 bits      depth 128, tile slot 5, position 4, mask 4, function 3
 
 The sizes of the credit pools are the receiving queue depths: the pipe input
 FIFO holds 8 quads, the hub decision queue 8 decisions, the pipe commit queue 4
-commits, the hub pass-mask queue 8 records, the hub write-back buffer 4 beats
-and the pipe fill buffer 4 beats. Each pipe's own pass-mask queue holds 16
-records. It absorbs the burst of commit results that follows a commit
-sequencer held by macro writes, because at two quads a cycle ``cb_`` has no
-spare slot to drain a backlog; with 8 records such bursts stopped the early
-test and then ``qin_ready`` on 13 of 30 workload seeds.
+commits, the hub pass-mask queue 8 records and the pipe fill buffer 4 beats.
+Write-back credits are given per write-back. The pipe's count restarts at zero
+when its write-back request is granted, and the hub then sends one credit for
+each entry of its 4-beat buffer that is free and not yet promised, eight for
+the write-back. Each pipe's own pass-mask queue holds 16 records. It absorbs
+the burst of commit results that follows a commit sequencer held by macro
+writes, because at two quads a cycle ``cb_`` has no spare slot to drain a
+backlog; with 8 records such bursts stopped the early test and then
+``qin_ready`` on 13 of 30 workload seeds.
 
 8 Floorplan
 ===========
