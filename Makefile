@@ -147,7 +147,8 @@ equiv-pipe: $(PIPE_NOSCAN) $(PIPE_NETLIST)
 PIPE_CHECK_LEFS = $(shell sed -n 's/^KIT_TECH_LEF := //p; s/^KIT_CELL_LEF_[A-Z]* := //p; s/^KIT_MACRO_LEF_fakeram7_128x64 := //p' $(KIT_DIR)/kit.mk)
 
 check-floorplan-pipe: $(PIPE_DEF)
-	$(PYTHON) scripts/check_floorplan.py --level zt_pipe --def $(PIPE_DEF) --lef $(PIPE_CHECK_LEFS)
+	$(PYTHON) scripts/check_floorplan.py --level zt_pipe --def $(PIPE_DEF) --lef $(PIPE_CHECK_LEFS) \
+	    --floorplan-log $(PIPE_LOGS)/2_1_floorplan.log
 
 # The router draws no pictures, so OpenROAD draws the placement from the DEF.
 $(PIPE_PICTURE): $(PIPE_DIR)/picture.sum

@@ -28,6 +28,7 @@ TARGETS = {
             "south": ["l2q_", "wb_", "fill_"],
         },
         "flow": "flow/zt_pipe/floorplan.tcl",
+        "start": (0.52, 0.01),
     },
     "zt_slice": {
         "utilization": (0.30, 0.80),
@@ -157,12 +158,35 @@ def check_flow_settings(target):
         fail(f"{target['flow']}: signal layers end at {layers.group(2)}, target {target['top_layer']}")
     else:
         passed(f"signal routing layers {layers.group(1)} to {layers.group(2)}")
-    if "utilization" in text:
-        value = re.search(r"set\s+utilization\s+([0-9.]+)", text)
-        if value and abs(float(value.group(1)) - 0.52) > 1e-6:
-            fail(f"{target['flow']}: starting utilization {value.group(1)}, target 0.52")
-        elif value:
-            passed("starting utilization setting 0.52")
+
+
+# The floorplan stage logs the netlist's cell and macro area over the core it
+# made. The start is recomputed from those sums and must agree with the logged
+# percentage, so that a changed log format fails rather than passes.
+def check_start(target, log_path):
+    if log_path is None:
+        fail("no floorplan log given for the starting utilization")
+        return
+    try:
+        text = Path(log_path).read_text()
+    except OSError as error:
+        fail(f"can't read the floorplan log: {error}")
+        return
+    match = re.search(r"floorplan: cells ([0-9.]+) um2, macros ([0-9.]+) um2, core ([0-9.]+) x ([0-9.]+) um, "
+                      r"die [0-9.]+ x [0-9.]+ um, utilization ([0-9.]+)%", text)
+    if not match:
+        fail(f"{log_path}: no floorplan line with cell, macro and core sizes")
+        return
+    cells, macros, width, height, logged = (float(value) for value in match.groups())
+    start = (cells + macros) / (width * height)
+    if abs(100 * start - logged) > 0.01:
+        fail(f"{log_path}: logged utilization {logged:.2f}% differs from its sums ({100 * start:.2f}%)")
+        return
+    goal, tolerance = target["start"]
+    if abs(start - goal) <= tolerance:
+        passed(f"starting utilization {start:.4f} within {tolerance} of {goal}")
+    else:
+        fail(f"starting utilization {start:.4f} off {goal} by more than {tolerance}")
 
 
 def check_placement(target, masters, die, rows, components):
@@ -483,6 +507,7 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--floorplan-log", help="log of the floorplan stage, for the starting utilization")
     parser.add_argument("--halo", type=float, default=1.0, help="macro keep-out in um")
     parser.add_argument("--no-chains", action="store_true", help="chains not stitched at this level yet")
     args = parser.parse_args()
@@ -496,6 +521,8 @@ def main():
         return 1
 
     check_flow_settings(target)
+    if "start" in target:
+        check_start(target, args.floorplan_log)
     check_placement(target, masters, die, rows, components)
     macros = check_macros(target, masters, die, components) or {}
     if target["macro"]:
