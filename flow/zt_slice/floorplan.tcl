@@ -270,10 +270,10 @@ foreach inst $rob_cells {
     $rob_region addInst $inst
 }
 set rob_density [expr {$rob_area / (($rob_x_high - $rob_x_low) * ($die_height - 2 * $row_height))}]
-puts [format "floorplan: u_rob %d cells, %.0f um2, in %.2f x %.2f um at %.0f%%" [llength $rob_cells] $rob_area \
+puts [format "floorplan: u_rob %d cells, %.0f um2, in %.2f x %.2f um at %.1f%%" [llength $rob_cells] $rob_area \
     [expr {$rob_x_high - $rob_x_low}] [expr {$die_height - 2 * $row_height}] [expr {100 * $rob_density}]]
-if {$rob_density > 0.47} {
-    error "floorplan: the reorder buffer fills its column to [format %.0f%% [expr {100 * $rob_density}]], over the 45% that the outline was sized for"
+if {$rob_density > 0.45} {
+    error "floorplan: the reorder buffer fills its column to [format %.1f%% [expr {100 * $rob_density}]], over the 45% that the outline was sized for"
 }
 
 # ----------------------------------------------------------------------------
