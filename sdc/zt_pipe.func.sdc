@@ -72,7 +72,7 @@ set_input_delay  {*}$outside -min 20  $control_in
 set_output_delay {*}$outside -max 600 $control_out
 set_output_delay {*}$outside -min 0   $control_out
 
-# The synchronous reset reaches every register with a reset through a buffer
-# tree inside the pipe, so it keeps 570 ps inside.
+# The hub's reset register drives rst_n to every pipe across the outline, and
+# the pipe registers it once at its input.
 set_input_delay  {*}$outside -max 400 [get_ports rst_n]
 set_input_delay  {*}$outside -min 20  [get_ports rst_n]

@@ -41,8 +41,8 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Scan chains enter and leave at the west edge of the slice, up to the full
-# length of the outline away. Half the shift period is left to the top.
+# Scan chains enter and leave at the south edge of the slice, under the pipe's
+# own scan pins. Half the shift period is left to the top.
 set_input_delay  {*}$outside -max 5000 [get_ports scan_in*]
 set_input_delay  {*}$outside -min 20   [get_ports scan_in*]
 set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
