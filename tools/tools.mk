@@ -49,6 +49,12 @@ PNR_HOOKS := tools/pnr_hooks.tcl
 run_sim = $(SIM) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 \
     || { tail -n 30 $(4); exit 1; }
 
+# $(call run_sim_strict,FILELIST,TOP,SEED,LOG) is run_sim on $(THREADS)
+# threads, stopped by the first error or failed assertion, so that no line
+# that the testbench prints after one, such as its PASS line, reaches the log.
+run_sim_strict = $(SIM) sim --stop-after-errors 1 --threads $(THREADS) --build-threads $(THREADS) \
+    -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -n 30 $(4); exit 1; }
+
 # $(call run_gatesim,FILELIST,TOP,SEED,LOG,SECONDS) runs a testbench on a
 # routed netlist in four states, every flop starting at X. The cells' specify
 # blocks are left out, so the netlist runs at zero delay. A run still going
@@ -72,3 +78,9 @@ run_equiv = $(EQUIV) --config $(1) > $(2) 2>&1 \
 PROVE_SCRIPT := tools/prove.sh
 
 run_prove = $(PROVE_SCRIPT) > $(1) 2>&1; status=$$?; tail -n 4 $(1); exit $$status
+
+# $(call run_pair,LOG) proves one netlist equal to another, register by
+# register, with the PAIR_* variables of the caller in its environment.
+PAIR_SCRIPT := tools/prove_pair.sh
+
+run_pair = $(PAIR_SCRIPT) > $(1) 2>&1; status=$$?; tail -n 4 $(1); exit $$status
