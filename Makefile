@@ -245,6 +245,7 @@ signoff-pipe: $(PIPE_FINAL_DEF) $(PIPE_GDS)
 # ----------------------------------------------------------------------------
 include flow/checks.mk
 include flow/checks_timing.mk
+include flow/checks_shift.mk
 
 
 # ----------------------------------------------------------------------------
@@ -315,7 +316,7 @@ SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 SIGNOFF_RECORD   = $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_CHECKS  := check-power-sources check-floorplan-pipe check-floorplan-slice \
     check-scan-pipe check-scan-slice check-reset-pipe check-reset-slice \
-    check-flat-timing check-cell-figures
+    check-shift-slice check-flat-timing check-cell-figures
 
 .PHONY: signoff check-power-sources
 signoff:
@@ -364,12 +365,13 @@ ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 
 # Function checks of both levels on eight cores: mutants, and coverage since
-# the RTL freeze
+# the RTL freeze. The slice's recovery from scan shift runs on the RTL too.
 CI_CORES := 8
 
 ci-function:
 	$(SIGNOFF) run signoff/zt_pipe.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(CI_DIR)/zt_pipe.function
 	$(SIGNOFF) run signoff/zt_slice.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(CI_DIR)/zt_slice.function
+	$(MAKE) --no-print-directory check-shift-slice
 
 # The pipe through global placement, its checks, and both levels' early runs
 ci-flow:
