@@ -258,15 +258,19 @@ module zt_cb_merge #(
 `ifndef SYNTHESIS
   // The checks wait for a reset of four cycles. A simulation may start in
   // any state, and the reset registers can then show a short false reset.
+  // Shifting leaves every register undefined, so scan_en disarms the checks
+  // until the next such reset.
   int unsigned reset_cycles = 0;
 
   always @(posedge clk) begin
-    if (reset_cycles < 4)
+    if (scan_en)
+      reset_cycles <= 0;
+    else if (reset_cycles < 4)
       reset_cycles <= rst_n ? 0 : reset_cycles + 1;
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_cycles == 4) begin
+    if (rst_n && !scan_en && reset_cycles == 4) begin
       for (int pipe = 0; pipe < 4; pipe++) begin
         assert (!(pm_valid[pipe] && slot_count[pipe] == (PM_INDEX_W+1)'(PM_SLOTS) && !pop[pipe]))
           else $error("pass-mask queue of pipe %0d overflow", pipe);

@@ -5,6 +5,7 @@
 module zt_ctl_core (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         ctl_in_reset,
   input  logic         flush_toggle,
@@ -274,15 +275,19 @@ module zt_ctl_core (
 `ifndef SYNTHESIS
   // The checks wait for a reset of four cycles. A simulation may start in
   // any state, and the reset registers can then show a short false reset.
+  // Shifting leaves every register undefined, so scan_en disarms the checks
+  // until the next such reset.
   int unsigned reset_cycles = 0;
 
   always @(posedge clk) begin
-    if (reset_cycles < 4)
+    if (scan_en)
+      reset_cycles <= 0;
+    else if (reset_cycles < 4)
       reset_cycles <= reset_n ? 0 : reset_cycles + 1;
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n && reset_cycles == 4) begin
+    if (reset_n && !scan_en && reset_cycles == 4) begin
       assert (!(outstanding == 12'd0 && (delivered_q != 2'd0)))
         else $error("more pass masks delivered than quads accepted");
     end

@@ -163,10 +163,14 @@ module zt_depth_store #(
 `ifndef SYNTHESIS
   // The checks wait for a reset of four cycles. A simulation may start in
   // any state, and the reset registers can then show a short false reset.
+  // Shifting leaves every register undefined, so scan_en disarms the checks
+  // until the next such reset.
   int unsigned reset_cycles = 0;
 
   always @(posedge clk) begin
-    if (reset_cycles < 4)
+    if (scan_en)
+      reset_cycles <= 0;
+    else if (reset_cycles < 4)
       reset_cycles <= rst_n ? 0 : reset_cycles + 1;
   end
 

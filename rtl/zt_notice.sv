@@ -130,15 +130,19 @@ module zt_notice (
 `ifndef SYNTHESIS
   // The checks wait for a reset of four cycles. A simulation may start in
   // any state, and the reset registers can then show a short false reset.
+  // Shifting leaves every register undefined, so scan_en disarms the checks
+  // until the next such reset.
   int unsigned reset_cycles = 0;
 
   always @(posedge clk) begin
-    if (reset_cycles < 4)
+    if (scan_en)
+      reset_cycles <= 0;
+    else if (reset_cycles < 4)
       reset_cycles <= rst_n ? 0 : reset_cycles + 1;
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_cycles == 4) begin
+    if (rst_n && !scan_en && reset_cycles == 4) begin
       assert (!push_second || push_first)
         else $error("second notice pushed without the first");
       assert (count_written <= (INDEX_W+1)'(DEPTH))

@@ -12,6 +12,7 @@ module zt_pass_mask #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Records
   input  logic        result_push,
@@ -98,15 +99,19 @@ module zt_pass_mask #(
 `ifndef SYNTHESIS
   // The checks wait for a reset of four cycles. A simulation may start in
   // any state, and the reset registers can then show a short false reset.
+  // Shifting leaves every register undefined, so scan_en disarms the checks
+  // until the next such reset.
   int unsigned reset_cycles = 0;
 
   always @(posedge clk) begin
-    if (reset_cycles < 4)
+    if (scan_en)
+      reset_cycles <= 0;
+    else if (reset_cycles < 4)
       reset_cycles <= rst_n ? 0 : reset_cycles + 1;
   end
 
   always @(posedge clk) begin
-    if (rst_n && reset_cycles == 4) begin
+    if (rst_n && !scan_en && reset_cycles == 4) begin
       assert ((COUNT_W + 2)'(count) + (COUNT_W + 2)'(result_push) + (COUNT_W + 2)'(reject_push) <= (COUNT_W + 2)'(DEPTH));
       assert (!(pm_credit && !send && (credits == CREDIT_W'(CREDITS))));
     end

@@ -337,6 +337,7 @@ module zt_pipe #(
   zt_pass_mask u_pass_mask (
     .clk             (clk),
     .rst_n           (reset_n),
+    .scan_en         (scan_en),
     .result_push     (result_push),
     .result_commit   (result_commit),
     .result_qid      (result_qid),

@@ -550,6 +550,7 @@ module zt_slice (
   zt_ctl_core u_ctl_core (
     .clk                 (clk),
     .rst_n               (crossing_rst_n),
+    .scan_en             (scan_en),
     .ctl_in_reset        (ctl_in_reset),
     .flush_toggle        (flush_toggle),
     .clear_toggle        (clear_toggle),

@@ -626,15 +626,19 @@ module zt_tile_tags #(
 `ifndef SYNTHESIS
     // The checks wait for a reset of four cycles. A simulation may start in
     // any state, and the reset registers can then show a short false reset.
+    // Shifting leaves every register undefined, so scan_en disarms the checks
+    // until the next such reset.
     int unsigned reset_cycles = 0;
 
     always @(posedge clk) begin
-      if (reset_cycles < 4)
+      if (scan_en)
+        reset_cycles <= 0;
+      else if (reset_cycles < 4)
         reset_cycles <= rst_n ? 0 : reset_cycles + 1;
     end
 
     always @(posedge clk) begin
-      if (rst_n && reset_cycles == 4) begin
+      if (rst_n && !scan_en && reset_cycles == 4) begin
         assert (!(pending_raise && (pending[i] == 9'h1FF)));
         assert (!(busy_raise && (busy[i] == 9'h1FF)));
         assert (!((commit_down || (undo_down && undo_reorder)) && (pending[i] == 9'd0)));
