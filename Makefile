@@ -345,6 +345,38 @@ check-power-sources: $(SLICE_LAYOUT)/2_2_pdn.odb
 	    || { echo "signoff/zt_slice.power.toml differs from the grid's feed points in $(SLICE_REPORTS)"; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Netlists against another build, outside CI
+# ----------------------------------------------------------------------------
+# A change that must leave the gates alone, such as one to simulation-only
+# code, is shown to do so by proving each level's synthesized and routed
+# netlists equal, register by register, to those of another build folder.
+BASE_BUILD ?=
+EQUIV_BASE_DIR := $(BUILD)/equiv_base
+EQUIV_BASE_LIBS = $(foreach tag,R L SL,$(shell sed -n 's/^KIT_LIBS_SS_$(tag) := //p' $(KIT_DIR)/kit.mk)) \
+    $(foreach name,fakeram7_128x64 fakeram_256x64 fakeram7_256x32, \
+        $(shell sed -n 's/^KIT_MACRO_LIB_$(name) := //p' $(KIT_DIR)/kit.mk))
+EQUIV_BASE_PAIRS := zt_pipe:zt_pipe/synth/zt_pipe.v zt_pipe:zt_pipe/final/zt_pipe.v \
+    zt_slice:zt_slice/synth/zt_slice.v zt_slice:zt_slice/final/zt_slice.v
+
+.PHONY: equiv-base
+equiv-base: $(KIT_TCL)
+	@test -n "$(BASE_BUILD)" || { echo "equiv-base: set BASE_BUILD to the other build folder"; exit 1; }
+	@status=0; \
+	for pair in $(EQUIV_BASE_PAIRS); do \
+	    top=$${pair%%:*}; file=$${pair#*:}; name=$$(echo $$file | tr / _); \
+	    for netlist in $(BASE_BUILD)/$$file $(BUILD)/$$file; do \
+	        test -s $$netlist || { echo "equiv-base: missing $$netlist"; exit 1; }; \
+	    done; \
+	    clocks=clk; libs="$(EQUIV_BASE_LIBS)"; \
+	    if [ $$top = zt_slice ]; then clocks="clk ctl_clk"; libs="$$libs $(PIPE_LIB_SLOW)"; fi; \
+	    echo "equiv-base: $$file"; mkdir -p $(EQUIV_BASE_DIR); \
+	    ( env THREADS=$(THREADS) PAIR_TOP=$$top PAIR_GOLDEN=$(BASE_BUILD)/$$file PAIR_CANDIDATE=$(BUILD)/$$file \
+	        PAIR_LIBS="$$libs" PAIR_CLOCKS="$$clocks" PAIR_WORK=$(EQUIV_BASE_DIR)/$$name \
+	        PAIR_BUDGET=1800 $(call run_pair,$(EQUIV_BASE_DIR)/$$name.log) ) || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Ordering models, outside CI
 # ----------------------------------------------------------------------------
 .PHONY: model
