@@ -960,3 +960,12 @@ return delay of d cycles makes the return due d cycles after the notice is
 taken, and a duplicate return is sent after the real one has been taken. The self-checking
 testbench is written from this specification and the interface
 specification. Its runs and what they cover are listed in the design review.
+
+The RTL's own checks run in simulation only. They wait for a reset of four
+cycles, and ``scan_en`` disarms them until the next such reset, because
+shifting leaves the state undefined (section 2.3). Recovery from shift has a
+testbench of its own (``make check-shift-slice``, run in CI): traffic, 40 to
+100 shift cycles with random scan data, a core reset and a control reset,
+then traffic with a flush. A second slice, held in both resets until the
+same edges, takes the same inputs, and every valid and ready output is
+compared each cycle and every data output while its valid is high.
