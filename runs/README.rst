@@ -145,12 +145,15 @@ No.  Record                   Commit   Stage reached     WNS (ps)   TNS (ps)    
 50   Sign-off of 1.1          82a89de  both levels,      +32.8      0            +8.2      121       0      die 779.81 x 154.17
                                        sign-off                                                             um, 44,651 cells
                                        (PASS)
+51   Checks in the shift      873a088  both levels,      +32.8      0            +8.2      121       0      die 779.81 x 154.17
+     mode                              sign-off                                                             um, 44,651 cells
+                                       (PASS)
 ===  =======================  =======  ================  =========  ===========  ========  ========  =====  ====================
 
 The slice's overflow counts the tracks by which global routing exceeds the
-capacity left after its layer adjustment. No gcell edge of runs 14 to 50 was
+capacity left after its layer adjustment. No gcell edge of runs 14 to 51 was
 short of physical tracks. The detailed router left no marker where it ran,
 but in runs 37 and 38, whose markers stood at the ``cb_`` pins (run
 "Floorplan of release 1.1", section 5). Runs 34 to 48 give the flow's own
-figures on global routes or extracted wires, not sign-off's. Runs 49 and 50
+figures on global routes or extracted wires, not sign-off's. Runs 49 to 51
 give sign-off's slack and the flow's overflow.
